@@ -1,0 +1,433 @@
+Zigzag-TEQ plan
+===============
+
+Zigzag-TEQ is the receive DSP of one half lane of an 8-lane, 28.333 GBd PAM4
+extended-reach optical module. It takes baud-rate samples from the front end,
+shortens the channel with an adaptive 15-tap prefilter, detects symbols with
+reduced-state soft trellis engines, runs one turbo iteration through a
+soft-in soft-out decoder of the extended Hamming(128,120) inner code, and
+sends hard PAM4 decisions to the outer RS decoder. Each lane holds two
+subsystems on interleaved runs of its samples, sixteen per chip.
+
+The design is built on ASAP7 for 1.125 GHz (888 ps) at the SS corner (0.63 V,
+100 C). The top level ``zigzag_teq`` holds the distributor, configuration and
+status, inner decoder, LMS adapter, collector and spine, and eight copies
+``u_part0`` to ``u_part7`` of the hardened partition ``teq_partition``. Each
+partition holds ``ENGINES`` trellis engines (4 planned, 2 to 4 accepted), its
+prefilter lanes, its stores and three SRAMs. The planned size is about 38,000
+cells a partition and 25,000 in the top's own logic, 329,000 in all, with 24
+SRAM macros.
+
+Ports, frames, registers and the outcome of requests that meet are in the
+Zigzag-TEQ interface document.
+
+Block processing and throughput
+-------------------------------
+
+A block holds 256 net symbols (four codewords) and 16 symbols of overlap at
+each end, so every pass of an engine processes 288 symbol positions. The
+prefilter's main cursor sits at tap 7, so its output exists for block
+positions 7 to 280. The trellis then has positions 7 to 15 to warm up, which
+covers the six-symbol tail, and positions 272 to 280 to terminate, which
+equal its decision delay of 9.
+
+============================== ============================= =================
+Quantity                       Derivation                    Value
+============================== ============================= =================
+engines                        8 partitions x ``ENGINES``    32
+engine rate                    one symbol a cycle a pass     32 symbols a cycle
+trellis steps a pass           positions 7 to 280            274
+cycles a block and engine      2 passes x 288                576
+net capacity                   32 x 256 / 576                14.2 symbols a
+                                                             cycle
+half-lane need                 28.333 GBd / 2 / 1.125 GHz    12.6 symbols a
+                                                             cycle
+workload feed                  7 of 8 beats, frames of 8     14.0 samples,
+                               blocks                        13.8 net symbols
+block interval an engine       256 / 13.8 x 32               594 cycles
+decoder need at the workload   13.8 x 2 / 128                0.215 codewords a
+                                                             cycle
+decoder capacity               3 lanes / 12 cycles           0.25 codewords a
+                                                             cycle
+============================== ============================= =================
+
+An engine runs pass one of a block, then pass two of the same block, then pass
+one of its next block. Each pass is 274 trellis steps, so an engine may spend
+up to 23 cycles a pass on filling its pipeline and still meet the 594-cycle
+interval of the workload feed.
+
+Shorter blocks keep the 32 overlap symbols, so capacity falls with the block
+length (``C`` codewords, ``64C + 32`` positions, ``64C + 18`` steps a pass).
+
+============ ==================================================================
+Block length Capacity with both passes
+============ ==================================================================
+4 codewords  14.2 symbols a cycle
+3 codewords  13.7
+2 codewords  12.8
+1 codeword   10.7, and pass two must be disabled (it would wait for priors)
+============ ==================================================================
+
+A block that finds no free sample slot in its partition is dropped whole and
+erased on the decision link, because the link has no backpressure.
+
+Symbol mapping
+--------------
+
+A symbol has index ``s`` from 0 to 3, level ``L(s) = 2s - 3`` and Gray label
+``{b1, b0}``:
+
+===== ====== ==== ====
+``s`` Level  b1   b0
+===== ====== ==== ====
+0     -3     0    0
+1     -1     0    1
+2     +1     1    1
+3     +3     1    0
+===== ====== ==== ====
+
+So ``b1 = s[1]`` and ``b0 = s[1] ^ s[0]``. A log-likelihood ratio (LLR) is
+positive when its bit is more likely 0.
+
+Codeword ``k`` of a block is net symbols ``64k`` to ``64k + 63``, block
+positions ``16 + 64k`` onward. Bit ``i`` of the 128-bit codeword is bit ``b0``
+of codeword symbol ``i >> 1`` when ``i`` is even and ``b1`` when it is odd.
+
+Soft word packing
+-----------------
+
+A symbol's soft value is 12 bits: bits 5:0 are the LLR of ``b0`` and bits 11:6
+that of ``b1``, each two's complement from -31 to +31. Sixteen symbols fill
+three 64-bit words. Net symbol ``j`` of a block lies in group ``g = j >> 4``,
+words ``3g`` to ``3g + 2``, at bits ``12q + 11 : 12q`` (``q = j & 15``) of
+the 192-bit value ``{word 3g+2, word 3g+1, word 3g}``. A codeword is 12
+words, words ``12k`` to ``12k + 11`` of the block, and word ``w`` of a
+codeword burst is block word ``12k + w``. Extrinsics and priors use the same
+packing.
+
+Prefilter
+---------
+
+Samples ``x_p`` are the block's raw samples, position ``p`` from 0 to 287
+(``16 x beat + sample``). For positions ``n`` from 7 to ``64C + 24``:
+
+``y_n = sat10( floor( (c_0 x_(n+7) + c_1 x_(n+6) + ... + c_14 x_(n-7)) / 32 ) )``
+
+where ``c_k`` are the block's 8-bit taps and ``sat10`` clips to -512..511. A
+tap of 32 is a gain of one, so the reset taps pass samples through.
+
+Trellis engine
+--------------
+
+The detector is a four-state max-log soft-output Viterbi detector on a
+target response with one symbol of memory and a six-symbol tail that is
+cancelled per survivor. The state at step ``n`` is the symbol ``a_n``. The
+target is ``G_0 = 16`` and the block's ``G_1`` (6 bits) and ``G_2`` to ``G_7``
+(5 bits). All values below are integers.
+
+Branch metric from state ``p`` to state ``s`` at step ``n``:
+
+``e = G_0 L(s) + G_1 L(p) + sum over k = 2..7 with n - k >= 7 of G_k L(a_(n-k))``
+
+where ``a_(n-k)`` is the symbol at step ``n - k`` on the survivor of ``p`` at
+step ``n - 1``. With ``z = y_n - e``, ``BM = floor( min(|z|, 63)^2 / 16 )``,
+from 0 to 248.
+
+Prior cost, in pass two only and only at net symbols (0 elsewhere), with
+``pi_b`` the prior of bit ``b`` of symbol ``n``:
+
+``cost(s) = 4 x sum over b of ( bit_b(s) = 1 ? max(pi_b, 0) : max(-pi_b, 0) )``
+
+Add, compare, select. For each ``s`` the four candidates are
+``M(p) = PM_(n-1)(p) + BM(p, s) + cost(s)``. ``PM_n(s)`` is the least of them.
+The winner ``p1`` is the lowest ``p`` that reaches it, the runner-up ``p2`` the
+lowest ``p`` other than ``p1`` with the least remaining ``M``, and
+``D = min( floor( (M(p2) - M(p1)) / 4 ), 31 )``.
+
+Survivors hold ten symbols and their reliabilities. Entry ``j`` of state
+``s`` at step ``n`` is the symbol of step ``n - j``:
+
+* ``sym_n(s)[0] = s`` and ``rel_n(s)[0][b] = 31``
+* for ``j`` from 1 to 9: ``sym_n(s)[j] = sym_(n-1)(p1)[j-1]``, and
+  ``rel_n(s)[j][b]`` is ``min(rel_(n-1)(p1)[j-1][b], D)`` where bit ``b`` of
+  ``sym_(n-1)(p1)[j-1]`` and of ``sym_(n-1)(p2)[j-1]`` differ, else
+  ``rel_(n-1)(p1)[j-1][b]``.
+
+The trellis starts at step 7 from ``PM_6(p) = 0``, ``sym_6(p) = [p, 0, ...,
+0]`` and every ``rel_6`` at 31. It ends at step ``64C + 24``.
+
+Output. At each step ``n`` from ``25`` to ``64C + 24``, the best state ``b``
+is the lowest ``s`` with the least ``PM_n(s)``. The decision for symbol
+``n - 9`` is ``sym_n(b)[9]``, and the LLR of its bit ``b`` is ``+rel`` if the
+bit is 0 and ``-rel`` if it is 1, with ``rel = rel_n(b)[9][b]``.
+
+Path metrics may be held modulo any power of two of at least 2^11, because
+the spread between the states of one step stays below 2 x (248 + 248).
+
+Passes. Pass one writes the LLRs of the net symbols as extrinsics, since its
+priors are zero. Pass two uses the priors and writes the decisions. With pass
+two disabled, pass one writes the decisions and no extrinsics are sent.
+
+Inner decoder
+-------------
+
+One soft-in soft-out decode of the extended Hamming(128,120) code per
+codeword, a Chase decode with the two least reliable bits.
+
+1. Input LLRs ``l_i`` (``i`` from 0 to 127), hard bits ``h_i = (l_i < 0)`` and
+   reliabilities ``r_i = |l_i|``.
+2. Syndrome ``S`` is the XOR of the indices ``i`` from 1 to 127 with
+   ``h_i = 1`` (7 bits). Parity ``P`` is the XOR of all ``h_i``. A codeword
+   with ``S`` or ``P`` not 0 counts in ``SYNDROME_FAILS``.
+3. ``u1`` and ``u2`` are the first two positions in the order of increasing
+   ``(r_i, i)``.
+4. Test patterns ``t = 0..3`` flip nothing, ``u1``, ``u2``, and both. For each,
+   flip the pattern's bits in ``h``, recompute the syndrome, flip the bit at
+   the syndrome's index if it is not 0, then flip bit 0 if the overall parity
+   is odd. This is candidate ``c_t``, with metric ``M_t``, the sum of ``r_i``
+   over the bits in which ``c_t`` differs from ``h``.
+5. The decision ``d`` is the candidate with the least metric, the lowest
+   ``t`` on ties.
+6. For each bit ``i``: if some candidate differs from ``d`` in bit ``i``,
+   ``rho_i = min( min of M_t over those candidates - M_d, 31 )``, else
+   ``rho_i = 16``. The soft output is ``o_i = +rho_i`` if ``d_i = 0`` and
+   ``-rho_i`` if ``d_i = 1``.
+7. The prior is ``clip( floor( (o_i - l_i) / 2 ), -31, 31 )``.
+
+A lane receives a codeword as 12 beats, decodes it in the two cycles after the
+last beat, and sends 12 prior beats.
+
+Error reporter and LMS adapter
+------------------------------
+
+In each partition, engine 0 reports in pass one at positions
+``n = 24 + 32m`` (``m`` from 0 to ``2C - 1``). With decisions ``d`` of pass
+one, the error is ``err = y_n - sum over k = 0..7 of G_k L(d_(n-k))``. The
+report has bit 15 set when ``err < 0`` and bit ``k`` set when
+``x_(n+7-k) < 0``, for ``k`` from 0 to 14. A report that arises while one
+waits for ``lms_ack`` is discarded.
+
+The adapter holds a 14-bit accumulator ``A_k`` for each tap, and tap
+``c_k`` is ``A_k`` shifted right by 6 (its upper 8 bits). A write of ``TAPk``
+sets ``A_k = c_k x 64``. It takes one waiting report a cycle, round robin over
+the partitions. With LMS enabled it applies
+
+``A_k = sat14( A_k - mu x s_e x s_k )``
+
+where ``s_e`` and ``s_k`` are +1 for a clear bit and -1 for a set bit of the
+report, and ``mu`` is ``LMS_STEP``. Every tap whose 8-bit value changed is
+then sent on the configuration bus, one a cycle, after any configuration
+writes waiting. With LMS disabled reports are taken and dropped.
+
+Units
+-----
+
+================== ========= ==================================================
+Unit               Level     Function
+================== ========= ==================================================
+distributor        top       Parses the sample link, counts frames and blocks,
+                             deals blocks round robin, sends each beat with a
+                             valid for each partition that needs it, drops
+                             blocks without room and aborts incomplete blocks
+                             at an early frame start. Tells the collector the
+                             fate of every block in order.
+configuration and  top       Holds the registers, sends writes to the
+status                       partitions on the configuration bus, counts the
+                             status events and answers status reads.
+inner decoder      top       Three lanes and an arbiter. A ready codeword is
+                             counted by partition. The arbiter grants a lane's
+                             next codeword at least six cycles before its
+                             current burst ends, and keeps grants to one
+                             partition at least 12 cycles apart.
+LMS adapter        top       Sign-sign LMS on the 15 taps and their broadcast.
+collector          top       Takes decision bursts in block order, asking for
+                             block ``b + 1`` while block ``b`` streams, trims
+                             the overlap, inserts erased blocks and status
+                             replies, drives the decision link.
+spine column       top       Port registers for two partitions, at their pins,
+                             and the repeater stages of the spine buses.
+sample store       partition The 256x128 sample SRAM, beat writes (never
+                             stalled), per-engine prefetch and read
+                             arbitration.
+prefilter          partition One 15-tap lane for each engine.
+trellis engine     partition The detector above and its pass sequencing,
+                             ``ENGINES`` copies.
+soft store         partition Priors and extrinsics SRAMs, codeword sender,
+                             prior writer (never stalled), decision readout
+                             buffer.
+error reporter     partition Decimated error signs for the adapter.
+================== ========= ==================================================
+
+SRAMs, the clock gate and the reset synchroniser stand behind the wrappers
+``teq_sram_256x128``, ``teq_sram_256x64``, ``teq_clock_gate`` and
+``teq_reset_sync``.
+
+Memories
+--------
+
+Each partition holds three macros and the top none. Engine ``e`` owns words
+``64e`` to ``64e + 63`` of every SRAM.
+
+================================ ========================== ===================
+Macro                            Use                        Engine's quarter
+================================ ========================== ===================
+``fakeram_256x128`` (16.72 x 84) raw samples, one beat a    three slots of 18
+                                 word                       words, slot ``k``
+                                                            at ``18k``
+``fakeram_256x64`` (16.72 x 42)  priors                     48 words of one
+                                                            block
+``fakeram_256x64`` (16.72 x 42)  pass-one extrinsics and    48 words, then 9
+                                 decisions                  decision words at
+                                                            48
+================================ ========================== ===================
+
+The macros are single ported. Beat writes and prior writes are never stalled,
+so engine reads are prefetched around them. Their timing views are typical
+only, so figures that rest on them are estimates.
+
+Turnaround
+----------
+
+Turnaround runs from the cycle of the last extrinsic beat on the partition's
+``ext_valid`` to the write of the codeword's last prior word. The
+requirement is at most 20 cycles without contention, and the plan gives 19.
+
+====== ========================================================================
+Edge   Event
+====== ========================================================================
+0      last extrinsic beat leaves the partition's output register
+1      spine port register at the partition
+2      decoder lane input register, one spine hop of at most 330 um
+3, 4   decode
+5      first prior beat launched
+16     last prior beat launched
+17     spine port register at the partition
+18     partition input register
+19     write into the priors SRAM
+====== ========================================================================
+
+Pass two reads a codeword's priors only after all 12 words are written, and
+stalls until then. The last codeword's priors are written about 200 cycles
+before pass two reaches it, so one block of priors per engine is enough.
+
+Partition internals
+-------------------
+
+The engine ``teq_engine`` (prefilter lane and detector) connects to the
+partition's stores through the ports below. Every request is a valid and
+ready pair that completes in the cycle in which both are high. Read data
+returns exactly 2 cycles after its request completes, in order.
+
+================= ===== ===== =================================================
+Port              Dir   Width Use
+================= ===== ===== =================================================
+``job_valid``     in    1     a filled slot waits for this engine
+``job_slot``      in    2     its slot, 0 to 2
+``job_cwords``    in    2     its codewords minus one
+``job_pass2``     in    1     its pass two enable
+``job_take``      out   1     pulse: the engine starts pass one of the job
+``taps``          in    120   tap ``k`` in bits ``8k+7:8k``
+``target``        in    36    ``G_1`` in bits 5:0, ``G_(m+2)`` in bits
+                              ``5m+10:5m+6``
+``smp_req``       out   1     sample word read request
+``smp_addr``      out   6     word in the engine's quarter, ``18 slot + beat``
+``smp_gnt``       in    1     request taken
+``smp_rdata``     in    128   read data, 2 cycles after the grant
+``pri_ready``     in    4     codeword ``k``'s priors are all written
+``pri_req``       out   1     prior word read request
+``pri_addr``      out   6     word 0 to 47
+``pri_gnt``       in    1     request taken
+``pri_rdata``     in    64    read data, 2 cycles after the grant
+``out_valid``     out   1     word to write into the extrinsics SRAM
+``out_addr``      out   6     word 0 to 56 of the engine's quarter
+``out_data``      out   64    data
+``out_cw_last``   out   1     with ``out_valid``: it completes codeword
+                              ``out_addr / 12``
+``out_blk_last``  out   1     with ``out_valid``: last decision word of the
+                              block
+``out_ready``     in    1     the store takes the word in this cycle
+``slot_release``  out   1     pulse: the slot's samples are no longer needed
+``err_valid``     out   1     error report, engine 0 only
+``err_data``      out   16    report
+``stall_pri``     out   1     the engine waits for priors in pass two
+``stall_smp``     out   1     the engine waits for samples
+================= ===== ===== =================================================
+
+The soft store clears an engine's ``pri_ready`` bits at its ``job_take``.
+
+Clock, reset, scan and modes
+----------------------------
+
+There is one clock, ``clk``, and no asynchronous domain. It enters at the
+lower-left corner, climbs on M7 over ``u_part0`` to the spine, runs along the
+spine to its centre, and is spread by a balanced H-tree to four column taps.
+Each tap feeds the ``clk`` pins of its two partitions and its spine
+registers. The port registers at the two ends of the spine hang on leaves
+balanced to the same insertion. Every partition pin sees about 250 ps of
+insertion and its own tree adds about 180 ps, against 650 ps allowed. The
+top's spine registers are balanced to the partitions' internal insertion to
+keep skew through the hierarchy within 120 ps.
+
+``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
+pipeline of three stages, the same depth to every partition, and reaches the
+logic as a synchronous reset, because ASAP7 scan flops have no asynchronous
+reset. Control registers are reset. Data registers are always written before
+they are read and carry no reset. ``teq_clock_gate`` holds its gate open
+while reset is asserted, so a gated register sees its reset. No port accepts
+a transfer while the logic behind it is in reset. The minimum reset of 8
+cycles covers the synchroniser (2), the pipeline (3), the gate latch (1) and
+two cycles for the reset to act.
+
+Scan is full, with clock gates (ICG, test enable on ``scan_en``) throughout.
+Each partition has eight chains. Top chain ``k`` runs from ``scan_in[k]``
+through the top's own registers, stitched by location between the
+partitions, and chain ``k`` of ``u_part0`` to ``u_part7`` in spine order, to
+``scan_out[k]``. A lockup latch sits at each partition's scan output and
+wherever a chain moves to another clock leaf.
+
+====== ======== ====================
+Mode   Period   Case analysis
+====== ======== ====================
+func   0.888 ns ``scan_en`` = 0
+shift  10 ns    ``scan_en`` = 1
+====== ======== ====================
+
+Floorplan
+---------
+
+The partition is about 153 x 96 um (1.6:1) with its ports on the north edge.
+The sample SRAM stands flush with the west edge, mirrored (MY) so that its
+pins face east. The priors and extrinsics SRAMs stand stacked flush with the
+east edge (R0), pins facing west. The prefilter lanes sit next to the sample
+SRAM, the engines in the middle and the soft store next to the east SRAMs.
+Pins run west to east as samples, clock and configuration near the middle,
+then extrinsics, priors and decisions, so each bus enters next to the unit
+that uses it.
+
+The top is about 636 x 232 um (2.7:1). The lower row of four partitions is
+placed R0 and the upper row MX, so every port faces a horizontal spine about
+40 um tall, whose height is set by the horizontal tracks its buses need. The
+channels between partitions are about 8 um (at most 12). The distributor and
+configuration unit sit at the left end of the spine, the decoder and adapter
+at its centre and the collector at its right end. Partitions route on M1 to
+M6, the top on M1 to M7, and M8 and M9 carry power only. The partition grid
+uses M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+adds M8 and M9 straps over the die and joins the partitions through M7. The
+static drop allowed is 1.0% in a partition and 2.0% at the top, 3% in sum.
+For IR analysis each 256x128 takes 6 mW and each 256x64 3.5 mW.
+
+The outline is fixed at RTL freeze from the measured cell area, so that the
+partition's utilization (cells with taps, plus macros, over the core) is 63%.
+
+Constraints
+-----------
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV. The sample link has an input delay of 320 ps and the decision link an
+output delay of 445 ps, both from the mean clock arrival at the registers.
+
+One partition constraint set serves all eight instances. It is first written
+from the registered boundary, with about 40% of the period for the path inside
+the partition, and revised once from flat timing with extracted parasitics
+across both levels in every mode. Each instance's worst port slack is
+recorded before and after the revision.

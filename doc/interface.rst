@@ -80,6 +80,19 @@ carries an erased block in its place (``dec_type`` 2). Aborted blocks count in
 ``BLK_ABORTED``. The frame start beat itself is the lead-in of block 0 of the
 new frame.
 
+Codeword alignment
+~~~~~~~~~~~~~~~~~~
+
+The design takes a frame's lead-in beat as the start of the overlap ahead of
+the first codeword, so the net symbols of every block must start on an inner
+codeword boundary. Nothing inside the design can find that boundary, because
+the front end sets the frame start. The decoder counts every codeword whose
+hard decisions fail the extended Hamming check in ``SYNDROME_FAILS``. On a
+misaligned link nearly every codeword fails, and on an aligned link only those
+with errors fail. To align, the front end reads ``SYNDROME_FAILS`` over a few
+frames, moves its frame start by one symbol at a time while the count per
+frame stays above half the frame's codewords, and then keeps that alignment.
+
 Dealing of blocks
 ~~~~~~~~~~~~~~~~~
 

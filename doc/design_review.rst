@@ -70,4 +70,46 @@ C5 early frame   A frame start after 40 beats left block 2      serious  An earl
 start            half received in its partition. The collector          block with ``blk_abort``, the partition frees    middle of a block and the blocks after it.
                  waited for it in block order while the other           the slot, and the distributor reports the block
                  partitions filled and dropped their blocks.            to the collector as erased, in order.
+N1 extrinsics    Four engines in pass one at once need 1.5     serious  An engine begins pass one of a two-pass block   RTL assertion that at most two engines of
+SRAM port        accesses a cycle of the single-ported                  only while at most one other engine of its       a partition are in pass one of two-pass
+                 extrinsics SRAM (writes plus burst reads).             partition is in pass one.                        blocks, in every run, and the workload
+                 Mixed block lengths can bring them into step,                                                           throughput figure.
+                 and a block then takes about 656 cycles.
+N2 abort scope   "Every block of the frame that has not        serious  Only started, incomplete blocks are aborted, at Seams run with frame starts in mid-block,
+and cost         received all its beats" also named the blocks          most two. An undelivered block is one erased     after one beat and after two beats, each
+                 not begun, and repeated frame starts made              beat for each net beat that arrived, so erasures checked for its beat count.
+                 16 erased beats for every sample beat.                 never outnumber sample beats.
+N3 decision area A later short block of engine 1 finished       moderate An engine must not write decision words until  RTL assertion that no decision word is
+reuse            before an earlier long block of engine 0 and           the previous block's words are copied, and       overwritten before it is read, in every
+                 its next block rewrote word 48 before the              stalls meanwhile.                                run, and the lengths run with mixed
+                 first was copied.                                                                                       lengths.
+N4 stall count   ``PASS2_STALLS`` summed over engines, while    moderate The register counts cycles in which some engine Workload run prints the count.
+                 ``sts_event[1]`` carries one pulse a cycle.            of a partition waited, summed over partitions.
+N5 alignment     ``SYNDROME_FAILS`` stays 0 with pass two off,  moderate Alignment needs pass two enabled, as the        Status run with a misaligned frame.
+with one pass    so a misaligned link looks aligned.                    interface document states.
+N6 alignment     Half the codewords fail on an aligned link at  moderate The bound is seven eighths, with hysteresis.    None in the design: the rule is the
+bound            a bit error rate of 5e-3, so the front end                                                              front end's.
+                 would slip an aligned link.
+N7 stale tap     An adapter broadcast queued before a           moderate The adapter keeps a pending flag a tap and      Config run writes taps with LMS enabled
+broadcast        configuration write of the same tap followed           sends the current value, and a write clears the  and reads them back.
+                 it on the bus and left the partitions on the           flag.
+                 old value.
+N8 spine tracks  About 1,164 wires cross the spine centre       moderate No change yet. The spine's height is set from  Global-route congestion of the first top
+                 with a bus per partition, 80% of the M4 and            the first top placement's global-route           placement.
+                 M6 tracks of a 40 um spine.                            congestion, as in R9.
+N9 LMS checks    Which reports the adapter applies and when the moderate The interface document declares the taps free   LMS run checks the decisions' error rate
+                 taps arrive depend on timing, so decisions             with LMS enabled.                                against the transmitted symbols.
+                 with LMS on cannot be predicted.
+N10 collector at A 4-beat block costs a take round trip of 7    minor    No change. One-codeword blocks cannot meet the  Lengths run at one codeword.
+one codeword     to 9 cycles, so the collector gives about 9            half-lane need anyway. The capacity table says
+                 symbols a cycle against the table's 10.7.              so.
+N11 prefetch     A one-word sample lookahead stalls about 16    minor    Each engine keeps two sample words and two       Workload run: throughput figure and
+depth            cycles a pass behind an 18-beat burst.                 groups of prior words ahead.                     sample stall events.
+N12 modulo claim The stated spread was wrong, though 2^11 holds. minor   The plan now gives 496 and 744.                  Engine unit vectors, bit exact.
+N13 meeting      A read right after a counted event, and a      minor    The order is free in both cases, as the         None needed: both outcomes are legal.
+requests         first beat as a slot is freed, had no outcome.         interface document's table states.
+N14 cut block    A reset while a block is sent cuts its beats,  minor    The interface document states the exception.    Reset run.
+                 against the rule of 4C beats.
+N15 first beat   The plan's 2 + 3 reset stages give cycle 5,    minor    No change. The distributor's input register adds Reset run with a beat in cycle 6 and one
+after reset      the interface cycle 6.                                 one cycle, so cycle 6 is the first accepted.     in cycle 5.
 ================ ============================================= ======== ================================================ ==========================================

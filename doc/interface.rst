@@ -74,11 +74,11 @@ the last beat of a complete frame) are ignored and counted in
 ``STRAY_BEATS``, as are beats of type 3.
 
 A frame start that arrives before the current frame's last beat ends that
-frame. Every block of it that has not received all its beats is aborted: its
-partition frees the slot, its decisions are never sent, and the decision link
-carries an erased block in its place (``dec_type`` 2). Aborted blocks count in
-``BLK_ABORTED``. The frame start beat itself is the lead-in of block 0 of the
-new frame.
+frame. Every block that has received its first beat but not its last is
+aborted: its partition frees the slot and its decisions are never sent. At
+most two blocks are open at once. Blocks of the old frame that had not begun
+do not exist and use no turn. Aborted blocks count in ``BLK_ABORTED``. The
+frame start beat itself is the lead-in of block 0 of the new frame.
 
 Codeword alignment
 ~~~~~~~~~~~~~~~~~~
@@ -91,7 +91,11 @@ hard decisions fail the extended Hamming check in ``SYNDROME_FAILS``. On a
 misaligned link nearly every codeword fails, and on an aligned link only those
 with errors fail. To align, the front end reads ``SYNDROME_FAILS`` over a few
 frames, moves its frame start by one symbol at a time while the count per
-frame stays above half the frame's codewords, and then keeps that alignment.
+frame stays above seven eighths of the frame's codewords, and keeps that
+alignment until the count has stayed above that bound for several frames. An
+aligned link at a bit error rate of 1e-2 fails about 72% of its codewords,
+below the bound. The count needs pass two enabled, because only then are
+codewords sent to the decoder.
 
 Dealing of blocks
 ~~~~~~~~~~~~~~~~~
@@ -115,9 +119,14 @@ Decision link
 3            not used
 ============ ==================================================================
 
-Every block of every frame appears on the decision link, in link order, as
-exactly ``4C`` beats of type 0 or of type 2, where ``C`` is the block's own
-length. Beat ``i`` of a delivered block holds net symbols ``16i`` to
+Every block appears on the decision link in link order. A delivered block
+is exactly ``4C`` beats of type 0, where ``C`` is the block's own length. A
+block that is not delivered (dropped or aborted) is one beat of type 2 for
+each of its net beats that arrived on the link, so a dropped block that ends
+normally is ``4C`` erased beats, and an aborted block that received none of its
+net beats does not appear at all. The erased beats therefore never outnumber
+the sample beats, and the decision link keeps up with any sequence of frame
+starts. Beat ``i`` of a delivered block holds net symbols ``16i`` to
 ``16i + 15`` of the block. Symbol ``k`` of the beat is in bits ``2k+1:2k`` as
 its Gray label ``{b1, b0}`` (plan, "Symbol mapping"). The beats of one block
 may be separated by idle cycles. A status reply is never placed inside the
@@ -176,8 +185,9 @@ Address     Name             Reset Fields
 0x35        ``STRAY_BEATS``  0     sample beats outside a frame, and type 3
 0x36        ``TURNAROUND_MAX`` 0   bits 4:0 worst turnaround in cycles
 0x37        ``DECODER_IDLE`` 0     lane cycles idle while a request waited
-0x38        ``PASS2_STALLS`` 0     engine cycles of pass two waiting for
-                                    priors, summed over engines
+0x38        ``PASS2_STALLS`` 0     cycles in which an engine of a partition
+                                    waited in pass two for priors, summed
+                                    over partitions
 0x39        ``LMS_UPDATES``  0     error reports applied by the adapter
 0x3A        ``CFG_ERRORS``   0     invalid configuration packets
 =========== ================ ===== ============================================
@@ -204,7 +214,14 @@ in its partition may run with the old or the new set.
 
 A configuration write of ``TAPk`` and an adapter update of the same tap in
 the same cycle: the configuration write wins, and the update of that tap is
-lost. The adapter then continues from the written value.
+lost. The adapter then continues from the written value. The adapter keeps a
+pending flag for each tap and broadcasts the tap's current value when its turn
+comes, and a configuration write clears the flag, so a stale adapter value
+never follows a configuration write on the configuration bus.
+
+With LMS enabled, which reports are applied and when the new taps reach each
+partition depend on timing, so the taps that a block uses are free. Only the
+error rate of the decisions and the direction of adaptation can be checked.
 
 Reset
 ~~~~~
@@ -213,7 +230,9 @@ Reset
 fall at any time, also in the middle of a frame, a decoder burst or a
 decision block. Reset clears every control register, counter, queue, slot and
 configuration register to the values above, so every block in flight is lost
-without a trace on the decision link. ``dec_valid`` is low from the eighth
+without a trace on the decision link. A block whose beats are being sent when
+reset acts is cut short, the one case in which a block has fewer beats on the
+link than the rule above gives. ``dec_valid`` is low from the eighth
 edge at which ``rst_n`` is sampled low until the first decision or reply after
 reset.
 
@@ -379,4 +398,8 @@ a block that finds no free slot                dropped whole, counted, erased
 two engines with a codeword ready in one cycle the lower engine's codeword is
                                                 queued first
 two partitions requesting the decoder at once  round robin among partitions
+a status read in the cycle after an event that  the order is free
+it counts
+a block's first beat in the cycle in which its  the order is free: accepted or
+engine frees a slot                             dropped
 =============================================== ===============================

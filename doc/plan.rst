@@ -56,6 +56,27 @@ one of its next block. Each pass is 274 trellis steps, so an engine may spend
 up to 23 cycles a pass on filling its pipeline and still meet the 594-cycle
 interval of the workload feed.
 
+The extrinsics SRAM limits how many engines may be in pass one at once. In
+pass one of a two-pass block an engine writes 3 words every 16 cycles and its
+codeword bursts read as many, 0.375 accesses a cycle. Two engines take 0.75,
+and with the decision writes and the readout copy the port stays below 0.9.
+Four engines in step would need 1.5, and a block would then take about 656
+cycles. So an engine begins pass one of a two-pass block only while at most
+one other engine of its partition is in pass one of a two-pass block. At the
+workload feed the engines of a partition start 146 cycles apart, so pairs
+alternate between the passes and the rule seldom waits.
+
+An engine writes its 9 decision words at word 48 of its quarter. It must not
+write them again until the soft store has copied the previous block's words
+into the readout buffer, and that happens in block order. The engine stalls
+meanwhile. At the workload feed the previous words have been copied long
+before.
+
+The sample prefetch must cover an 18-cycle burst of beat writes and the other
+engines' reads, about 24 cycles, so each engine keeps at least two words
+ahead. The prior prefetch must cover a 12-beat prior burst, so each engine
+keeps at least two groups of three words ahead.
+
 Shorter blocks keep the 32 overlap symbols, so capacity falls with the block
 length (``C`` codewords, ``64C + 32`` positions, ``64C + 18`` steps a pass).
 
@@ -65,7 +86,10 @@ Block length Capacity with both passes
 4 codewords  14.2 symbols a cycle
 3 codewords  13.7
 2 codewords  12.8
-1 codeword   10.7, and pass two must be disabled (it would wait for priors)
+1 codeword   10.7 for the engines with both passes, and pass two must be
+             disabled (it would wait for priors). The collector then limits
+             the block to about 9 symbols a cycle, because each 4-beat block
+             costs one take round trip of 7 to 9 cycles.
 ============ ==================================================================
 
 A block that finds no free sample slot in its partition is dropped whole and
@@ -161,8 +185,10 @@ is the lowest ``s`` with the least ``PM_n(s)``. The decision for symbol
 ``n - 9`` is ``sym_n(b)[9]``, and the LLR of its bit ``b`` is ``+rel`` if the
 bit is 0 and ``-rel`` if it is 1, with ``rel = rel_n(b)[9][b]``.
 
-Path metrics may be held modulo any power of two of at least 2^11, because
-the spread between the states of one step stays below 2 x (248 + 248).
+Path metrics may be held modulo any power of two of at least 2^11. Every
+state can be reached from the best state of the previous step in one step, so
+the path metrics of one step spread by at most 248 + 248 = 496, and the
+candidates of one step by at most 496 + 248 = 744, below 1,024.
 
 Passes. Pass one writes the LLRs of the net symbols as extrinsics, since its
 priors are zero. Pass two uses the priors and writes the decisions. With pass

@@ -164,33 +164,82 @@ Register map
 All registers are 16 bits. Fields that are not listed read as 0. Counters wrap
 at 2^16 and are cleared by reset only.
 
-=========== ================ ===== ============================================
-Address     Name             Reset Fields
-=========== ================ ===== ============================================
-0x00        ``CTRL``         0x000D bit 0 pass two enable, bit 1 LMS enable,
-                                    bits 3:2 codewords per block minus one
-0x01        ``FRAME_BLOCKS`` 8     bits 7:0 blocks per frame ``N``, 0 is taken
-                                    as 1
-0x02        ``LMS_STEP``     1     bits 3:0 adapter step ``mu``
-0x10 + k    ``TAPk``         note  bits 7:0 prefilter tap ``c_k``, k = 0 to 14
-0x20        ``TARGET1``      8     bits 5:0 target coefficient ``G1``
-0x21 + m    ``TARGETm+2``    0     bits 4:0 tail coefficient ``G(m+2)``,
-                                    m = 0 to 5
-0x30        ``BLK_DELIVERED`` 0    blocks sent with decisions
-0x31        ``BLK_DROPPED``  0     blocks that found no free slot
-0x32        ``BLK_ABORTED``  0     blocks cut by an early frame start
-0x33        ``FRAMES``       0     frame starts
-0x34        ``SYNDROME_FAILS`` 0   codewords whose decoder input failed the
-                                    extended Hamming check
-0x35        ``STRAY_BEATS``  0     sample beats outside a frame, and type 3
-0x36        ``TURNAROUND_MAX`` 0   bits 4:0 worst turnaround in cycles
-0x37        ``DECODER_IDLE`` 0     lane cycles idle while a request waited
-0x38        ``PASS2_STALLS`` 0     cycles in which an engine of a partition
-                                    waited in pass two for priors, summed
-                                    over partitions
-0x39        ``LMS_UPDATES``  0     error reports applied by the adapter
-0x3A        ``CFG_ERRORS``   0     invalid configuration packets
-=========== ================ ===== ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - 0x000D
+     - bit 0 pass two enable, bit 1 LMS enable, bits 3:2 codewords per block minus one
+   * - 0x01
+     - ``FRAME_BLOCKS``
+     - 8
+     - bits 7:0 blocks per frame ``N``, 0 is taken as 1
+   * - 0x02
+     - ``LMS_STEP``
+     - 1
+     - bits 3:0 adapter step ``mu``
+   * - 0x10 + k
+     - ``TAPk``
+     - see below
+     - bits 7:0 prefilter tap ``c_k``, k = 0 to 14
+   * - 0x20
+     - ``TARGET1``
+     - 8
+     - bits 5:0 target coefficient ``G1``
+   * - 0x21 + m
+     - ``TARGETm+2``
+     - 0
+     - bits 4:0 tail coefficient ``G(m+2)``, m = 0 to 5
+   * - 0x30
+     - ``BLK_DELIVERED``
+     - 0
+     - blocks sent with decisions
+   * - 0x31
+     - ``BLK_DROPPED``
+     - 0
+     - blocks that found no free slot
+   * - 0x32
+     - ``BLK_ABORTED``
+     - 0
+     - blocks cut by an early frame start
+   * - 0x33
+     - ``FRAMES``
+     - 0
+     - frame starts
+   * - 0x34
+     - ``SYNDROME_FAILS``
+     - 0
+     - codewords whose decoder input failed the extended Hamming check
+   * - 0x35
+     - ``STRAY_BEATS``
+     - 0
+     - sample beats outside a frame, and beats of type 3
+   * - 0x36
+     - ``TURNAROUND_MAX``
+     - 0
+     - bits 4:0 worst turnaround in cycles
+   * - 0x37
+     - ``DECODER_IDLE``
+     - 0
+     - lane cycles idle while a request waited
+   * - 0x38
+     - ``PASS2_STALLS``
+     - 0
+     - cycles in which an engine of a partition waited in pass two for priors, summed over partitions
+   * - 0x39
+     - ``LMS_UPDATES``
+     - 0
+     - error reports applied by the adapter
+   * - 0x3A
+     - ``CFG_ERRORS``
+     - 0
+     - invalid configuration packets and unanswered reads
 
 Taps reset to 32 at ``TAP7`` and 0 elsewhere, a pass-through prefilter.
 Registers 0x00 to 0x26 are read and written. A read of ``TAPk`` returns the
@@ -257,42 +306,42 @@ All ports lie on the edge that faces the spine, and every port is registered
 on both sides of the boundary. Timings below are at the partition's own
 ports.
 
-============== ===== ===== ====================================================
-Port           Dir   Width Use
-============== ===== ===== ====================================================
-``clk``        in    1     clock
-``rst_n``      in    1     synchronous reset, active low, from the top
-``scan_en``    in    1     scan shift enable
-``scan_in``    in    8     scan chain inputs
-``scan_out``   out   8     scan chain outputs
-``blk_data``   in    128   sample beat, broadcast to every partition
-``blk_valid``  in    1     the beat belongs to a block of this partition
-``blk_start``  in    1     with ``blk_valid``: first beat of a block
-``blk_cwords`` in    2     with ``blk_start``: codewords per block minus one
-``blk_pass2``  in    1     with ``blk_start``: pass two enabled
-``blk_abort``  in    1     the block being received is cancelled
-``blk_room``   out   1     the engine for the next block has a free slot
-``cfg_write``  in    1     write strobe
-``cfg_addr``   in    6     register address (map above)
-``cfg_data``   in    16    write data
-``ext_req``    out   1     one-cycle pulse for each codeword ready to send
-``ext_gnt``    in    1     one-cycle pulse, send the oldest ready codeword
-``ext_data``   out   64    extrinsic word
-``ext_valid``  out   1     extrinsic beat present
-``ext_tag``    out   4     engine in bits 3:2, codeword in bits 1:0
-``pri_data``   in    64    prior word
-``pri_valid``  in    1     prior beat present
-``pri_tag``    in    4     tag of the codeword, as sent in ``ext_tag``
-``dcs_ready``  out   1     a finished block waits in the readout buffer
-``dcs_take``   in    1     one-cycle pulse, send the readout buffer
-``dcs_data``   out   64    decision word
-``dcs_valid``  out   1     decision beat present
-``lms_valid``  out   1     an error report is offered
-``lms_data``   out   16    error report (plan, "Error reporter")
-``lms_ack``    in    1     one-cycle pulse, the report is taken
-``sts_event``  out   4     event pulses, one cycle each (table below)
-``sts_turnaround`` out 5   worst turnaround seen by this partition
-============== ===== ===== ====================================================
+================== ===== ===== ====================================================
+Port               Dir   Width Use
+================== ===== ===== ====================================================
+``clk``            in    1     clock
+``rst_n``          in    1     synchronous reset, active low, from the top
+``scan_en``        in    1     scan shift enable
+``scan_in``        in    8     scan chain inputs
+``scan_out``       out   8     scan chain outputs
+``blk_data``       in    128   sample beat, broadcast to every partition
+``blk_valid``      in    1     the beat belongs to a block of this partition
+``blk_start``      in    1     with ``blk_valid``: first beat of a block
+``blk_cwords``     in    2     with ``blk_start``: codewords per block minus one
+``blk_pass2``      in    1     with ``blk_start``: pass two enabled
+``blk_abort``      in    1     the block being received is cancelled
+``blk_room``       out   1     the engine for the next block has a free slot
+``cfg_write``      in    1     write strobe
+``cfg_addr``       in    6     register address (map above)
+``cfg_data``       in    16    write data
+``ext_req``        out   1     one-cycle pulse for each codeword ready to send
+``ext_gnt``        in    1     one-cycle pulse, send the oldest ready codeword
+``ext_data``       out   64    extrinsic word
+``ext_valid``      out   1     extrinsic beat present
+``ext_tag``        out   4     engine in bits 3:2, codeword in bits 1:0
+``pri_data``       in    64    prior word
+``pri_valid``      in    1     prior beat present
+``pri_tag``        in    4     tag of the codeword, as sent in ``ext_tag``
+``dcs_ready``      out   1     a finished block waits in the readout buffer
+``dcs_take``       in    1     one-cycle pulse, send the readout buffer
+``dcs_data``       out   64    decision word
+``dcs_valid``      out   1     decision beat present
+``lms_valid``      out   1     an error report is offered
+``lms_data``       out   16    error report (plan, "Error reporter")
+``lms_ack``        in    1     one-cycle pulse, the report is taken
+``sts_event``      out   4     event pulses, one cycle each (table below)
+``sts_turnaround`` out   5     worst turnaround seen by this partition
+================== ===== ===== ====================================================
 
 Samples in
 ~~~~~~~~~~
@@ -376,30 +425,49 @@ bit 3           protocol error at a partition port
 Requests that meet
 ------------------
 
-=============================================== ===============================
-Case                                            Outcome
-=============================================== ===============================
-configuration write and adapter update of the   the configuration write wins
-same tap in one cycle
-status reply and decisions on the decision     the reply goes out after the
-link                                            current block's last beat
-codeword burst and engine writes on the        the burst holds the SRAM for
-extrinsics SRAM                                 its 12 reads, engine writes wait
-                                                in buffers
-codeword burst and decision readout copy on    the burst first, the copy uses
-the extrinsics SRAM                             free cycles
-prior writes and pass-two reads on the priors  prior writes first, engine
-SRAM                                            reads wait
-beat writes and engine reads on the sample     beat writes first, engine reads
-SRAM                                            are prefetched around them
-a frame start in the middle of a block         every incomplete block is
-                                                aborted and erased
-a block that finds no free slot                dropped whole, counted, erased
-two engines with a codeword ready in one cycle the lower engine's codeword is
-                                                queued first
-two partitions requesting the decoder at once  round robin among partitions
-a status read in the cycle after an event that  the order is free
-it counts
-a block's first beat in the cycle in which its  the order is free: accepted or
-engine frees a slot                             dropped
-=============================================== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - configuration write and adapter update of the
+     - the configuration write wins
+   * - same tap in one cycle
+     - 
+   * - status reply and decisions on the decision     t
+     - he reply goes out after the
+   * - link
+     - current block's last beat
+   * - codeword burst and engine writes on the        t
+     - he burst holds the SRAM for
+   * - extrinsics SRAM
+     - its 12 reads, engine writes wait in buffers
+   * - codeword burst and decision readout copy on    t
+     - he burst first, the copy uses
+   * - the extrinsics SRAM
+     - free cycles
+   * - prior writes and pass-two reads on the priors  p
+     - rior writes first, engine
+   * - SRAM
+     - reads wait
+   * - beat writes and engine reads on the sample     b
+     - eat writes first, engine reads
+   * - SRAM
+     - are prefetched around them
+   * - a frame start in the middle of a block         e
+     - very incomplete block is aborted and erased
+   * - a block that finds no free slot                d
+     - ropped whole, counted, erased
+   * - two engines with a codeword ready in one cycle t
+     - he lower engine's codeword is queued first
+   * - two partitions requesting the decoder at once  r
+     - ound robin among partitions
+   * - a status read in the cycle after an event that
+     - the order is free
+   * - it counts
+     - 
+   * - a block's first beat in the cycle in which its
+     - the order is free: accepted or
+   * - engine frees a slot
+     - dropped

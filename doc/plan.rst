@@ -214,11 +214,19 @@ codeword, a Chase decode with the two least reliable bits.
    over the bits in which ``c_t`` differs from ``h``.
 5. The decision ``d`` is the candidate with the least metric, the lowest
    ``t`` on ties.
-6. For each bit ``i``: if some candidate differs from ``d`` in bit ``i``,
-   ``rho_i = min( min of M_t over those candidates - M_d, 31 )``, else
-   ``rho_i = 16``. The soft output is ``o_i = +rho_i`` if ``d_i = 0`` and
-   ``-rho_i`` if ``d_i = 1``.
-7. The prior is ``clip( floor( (o_i - l_i) / 2 ), -31, 31 )``.
+6. For each bit ``i`` with some candidate that differs from ``d`` in bit
+   ``i``: ``rho_i = min( min of M_t over those candidates - M_d, 31 )``, the
+   soft output is ``o_i = +rho_i`` if ``d_i = 0`` and ``-rho_i`` if
+   ``d_i = 1``, and the extrinsic value is ``w_i = o_i - l_i``. For a bit in
+   which every candidate agrees with ``d``, ``w_i = +16`` if ``d_i = 0`` and
+   ``-16`` if ``d_i = 1``, without subtracting the input.
+7. The prior is ``clip( floor( w_i / 2 ), -31, 31 )``.
+
+The fixed extrinsic of step 6 follows the usual Chase-Pyndiah rule. With
+``rho_i = 16`` and the input subtracted, a confident bit (``l_i`` of 31) got
+a prior of the opposite sign, and pass two then had about twice the bit error
+rate of pass one. With the rule above pass two halves it (model, 17.2 dB, 200
+blocks: 3.7e-3 after pass one, 1.7e-3 after pass two).
 
 A lane receives a codeword as 12 beats, decodes it in the two cycles after the
 last beat, and sends 12 prior beats.

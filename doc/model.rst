@@ -1,0 +1,213 @@
+Zigzag-TEQ reference model
+==========================
+
+The reference model is a bit-accurate Python description of Zigzag-TEQ,
+written from the Zigzag-TEQ plan and the Zigzag-TEQ interface document. It
+computes every value that the ports and the partition's stores expose, and it
+writes the testbench's cases and the unit vectors of the trellis engine and the
+inner decoder. It needs Python 3 and numpy.
+
+Contents
+--------
+
+======================= ========================================================
+File                    Contents
+======================= ========================================================
+``model/teq.py``        Prefilter, trellis engine (both passes), error reports,
+                        inner decoder, soft word and decision word packing, and
+                        one block through pass one, the decoder and pass two
+``model/link.py``       Frame parsing, configuration writes and status reads,
+                        dealing, aborts, the order of the decision link, and the
+                        timing bounds below
+``model/adapt.py``      Sign-sign LMS adapter applied block by block
+``model/channel.py``    Extended Hamming(128,120) encoder, Gray mapping, the ISI
+                        channel with its ADC, and the fit of taps and target
+``model/gen_unit.py``   Unit vectors of the engine and the decoder
+``model/gen_bench.py``  Bench cases
+``model/gen_cases.py``  Entry point that writes everything in tests/cases
+``model/check.py``      Self-checks
+``model/ber.py``        Bit error rate report
+======================= ========================================================
+
+Arithmetic is in Python integers throughout, so every floor division, shift
+and saturation is written as the plan gives it. Path metrics are kept
+unbounded, which gives the same comparisons as any modulus of at least 2^11.
+
+Running
+-------
+
+``python3 model/gen_cases.py --out tests/cases`` regenerates every case and
+vector, bit for bit, in about 40 seconds. The noise seed is fixed in the
+script. ``--only unit`` or ``--only bench`` limits the run, and ``--case
+NAME`` picks one bench case. ``python3 model/check.py`` runs the self-checks,
+and ``python3 model/ber.py`` the bit error rate report (about 3 minutes on two
+cores).
+
+The self-checks confirm that the encoder makes codewords, that every decoder
+candidate is a codeword, that ``SYNDROME_FAILS`` follows the check of the hard
+bits, that a single wrong bit is corrected by the first candidate, that each
+test pattern gives the codeword one bit away from it when there is one (found
+by trying every single flip) and a codeword two bits away otherwise, that soft
+words pack and unpack, and that the trellis makes no error on a noiseless
+channel at every block length, with the sign of every LLR matching its bit.
+
+Readings of the plan
+--------------------
+
+Where the plan leaves a detail open, the model takes the reading below, and
+the RTL must follow it.
+
+* The bits of a symbol in the prior cost and in the reliability update are the
+  bits of its Gray label ``{b1, b0}``.
+* With pass two disabled, pass one writes only the ``2C + 1`` decision words
+  (addresses 48 onward) and no extrinsic words.
+* Engine 0 sends its ``2C`` error reports in pass one whether or not pass two
+  is enabled.
+* An LLR with reliability 0 is 0 whatever the decided bit.
+* Only a block that has received at least one beat can be aborted. Blocks of a
+  cut frame that never began do not exist: they take no turn in the dealing,
+  are not counted and do not appear on the decision link.
+* A write stores only the register's field, and a read returns the field with
+  zeros above it, so a ``TAPk`` of -13 reads as 0x00F3.
+* Writes to 0x30 to 0x3A and to unmapped addresses count in ``CFG_ERRORS``.
+  Unmapped addresses are 0x03 to 0x0F, 0x1F, 0x27 to 0x2F and 0x3B to 0x3F.
+* The adapter's accumulators start at 64 times the reset taps.
+* A ``CTRL`` or ``FRAME_BLOCKS`` write acts at the next frame start even when
+  that start is in the very next cycle.
+
+Timing bounds
+-------------
+
+Whether a block finds a free slot depends on the design's timing, which the
+model does not know. The model marks a block ``D`` only when it finds a slot
+even if the design is as slow as the bounds below, and ``A`` otherwise. A
+partition with an ``A`` block stays uncertain until every block dealt to it
+would have finished under the same bounds.
+
+============================================= =====================
+Bound                                         Cycles
+============================================= =====================
+pass one begins after the block's last beat   at most 32
+a pass (``64C + 18`` steps)                   at most ``64C + 82``
+pass two waiting for priors                   at most 200
+block delivered after its last pass           at most 64
+counter settled after its last event          16
+tap or target write reaches the partitions    16 (interface)
+============================================= =====================
+
+A counter is given a value only when it is settled. ``BLK_DELIVERED``,
+``BLK_DROPPED`` and ``SYNDROME_FAILS`` are given one only when no earlier
+block is ``A`` and every finished block has surely been delivered.
+``TURNAROUND_MAX``, ``DECODER_IDLE``, ``PASS2_STALLS`` and ``LMS_UPDATES``
+are never predicted. A block that began within 16 cycles of a tap or target
+write, or that may still wait for its engine when the write arrives, is
+computed with every set it may use, and the generator fails unless all of
+them give the same decisions.
+
+Test cases
+----------
+
+The unit vectors in tests/cases/unit cover the engine with 31 vectors (blocks
+of 1 to 4 codewords, pass one and pass two with priors from the model's
+decoder, fitted and random taps and targets, full-range taps on random
+samples, and constant inputs that tie every metric) and the decoder with 285
+codewords (clean, one, two, three and five errors, ties in reliability, zero
+LLRs, random LLRs).
+
+======== ====== ======================== =======================================
+Case     Cycles Blocks                   Content
+======== ====== ======================== =======================================
+workload 4474   128 D                    14.0 samples a cycle, frames of 8
+                                         blocks of 4 codewords, final counters
+lengths  3276   132 D, 220 A             4, 3 and 2 codewords and 1 codeword
+                                         without pass two, back to back
+seams    1769   27 D, 7 E                frames of 1, 2, 3 and 8 blocks, early
+                                         frame starts, stray and type-3 beats
+reset    3720   102 D                    two resets of 8 cycles in traffic,
+                                         beats in and just after the ignored
+                                         window
+config   1180   28 D                     pass enable, length, taps and target
+                                         between frames and inside a frame
+status   1750   28 D                     28 status replies, unmapped and
+                                         read-only addresses, invalid opcodes,
+                                         eight reads back to back
+lms      2952   176 T                    adaptation from pass-through taps
+======== ====== ======================== =======================================
+
+A burst of nine reads is in no case. Replies may leave as soon as no block is
+being sent, so how many reads wait when the ninth arrives is not set by the
+stimulus.
+
+The lms case uses a channel whose ADC gain is 20.5 instead of 17, so the
+pass-through taps are 21% too strong, with noise sigma 0.33, step 2 and pass
+two off. The model applies each report block by block, reaching the taps 2, 5,
+8, 12 or 20 blocks after the block that made it, which spans the delays that
+the design can have at this feed. The last 32 blocks allow 15 symbol errors,
+4 more than the worst of those runs. An adapter that never updates puts 27 of
+the 32 blocks over the allowance, and one with the sign reversed puts all 32
+over. One at half the step stays within it, so the case does not check the
+step size.
+
+Bit error rate
+--------------
+
+The channel is the response after the front end's FFE, in units of the PAM4
+level, with one precursor, a memory-one main response and a weak tail:
+
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Delay     -1    0     1     2     3     4     5     6     7     8
+Response  0.08  1.00  0.55  0.16  0.09  -0.06 0.05  0.03  -0.02 0.01
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Gaussian noise is added, and the ADC multiplies by 17, rounds and clips to
+8 bits. Signal-to-noise ratio is the power of the noiseless received signal
+over the noise power, per sample. Every block carries four random codewords,
+Gray mapped, and random symbols in its overlap.
+
+The taps and target come from a least-squares fit on 40,000 random symbols at
+the same noise. The 15 taps (cursor at tap 7) and ``G1`` to ``G7`` are solved
+together, in floating point, to make the prefilter output equal
+``16 L(a_n) + G1 L(a_(n-1)) + ... + G7 L(a_(n-7))``. The taps are multiplied by
+32, rounded and clipped to 8 bits. The target is then refitted to the output
+of the rounded taps and rounded to 6 and 5 bits.
+
+Table generated by ``python3 model/ber.py --blocks 2000 --sigma 0.32 0.36
+0.40`` (2000 blocks of 4 codewords a point, 256,000 bits a codeword position).
+The taps were ``[0, 0, 0, 0, 0, 0, -2, 30, 3, 0, 0, 0, 0, 0, 0]`` at 18.2 dB
+and the same with ``c_8 = 2`` at the two lower ratios, and the target was
+``[10, 3, 2, -1, 1, 1, 0]`` at all three.
+
+======= ==== ========= ========= ========= ========= ========= ==========
+SNR dB  Pass First     Second    Third     Last      All       Codewords
+                                                               failing the
+                                                               check
+======= ==== ========= ========= ========= ========= ========= ==========
+18.2    one  1.25e-03  1.30e-03  1.18e-03  1.30e-03  1.26e-03  0.103
+18.2    two  7.88e-03  7.41e-03  7.71e-03  7.58e-03  7.64e-03
+17.2    one  3.84e-03  3.66e-03  3.58e-03  3.71e-03  3.70e-03  0.262
+17.2    two  8.19e-03  8.98e-03  8.29e-03  9.41e-03  8.72e-03
+16.3    one  8.42e-03  7.63e-03  8.22e-03  8.54e-03  8.21e-03  0.477
+16.3    two  1.25e-02  1.20e-02  1.29e-02  1.30e-02  1.26e-02
+======= ==== ========= ========= ========= ========= ========= ==========
+
+The operating point of the bench cases is 17.2 dB (sigma 0.36), where pass
+one gives 3.7e-3.
+
+The script also gives the standard error of each codeword figure from 16
+batches: 7 to 10% at 18.2 dB and 3 to 6% at the two lower ratios, because
+errors come in short bursts. A longer run at the operating point,
+``python3 model/ber.py --blocks 6000 --sigma 0.36 --batches 24``, gave
+3.60e-3, 3.74e-3, 3.66e-3 and 3.87e-3 for pass one by position, each with a
+standard error of about 3%. The first and last codewords are within 8% of the
+middle two at every point and within 5% in the longer run, which is inside
+the spread of the difference and without a consistent sign, so
+the 16 symbols of overlap at each end cover the prefilter span, the tail
+warm-up and the decision delay.
+
+Pass two is worse than pass one at every point. The cause is in step 6 of
+the inner decoder. A bit in which no candidate differs from the decision gets
+``rho = 16``, while pass one gives most bits an LLR of 31, so step 7 yields a
+prior of ``floor((16 - 31) / 2) = -8`` against the decided value for almost
+every bit. Pass two then overturns decisions that had weak channel evidence.
+The model follows the plan as written, so this table shows the plan's
+arithmetic, not a target for it.

@@ -95,6 +95,33 @@ Block length Capacity with both passes
 A block that finds no free sample slot in its partition is dropped whole and
 erased on the decision link, because the link has no backpressure.
 
+Sizing
+------
+
+``ENGINES`` is set at first synthesis to come nearest the planned 38,000
+cells a partition. One engine took about 21,000 cells (trellis core 11,600,
+prefilter lane 3,500, the rest prefetch, packing and control), because the
+one-cycle recursion needs 64 candidate branch metrics and every register
+keeps its polarity behind the library's inverting flip-flops.
+
+============ ============================ =====================================
+``ENGINES``  Partition cells at first     Capacity of the subsystem
+             synthesis
+============ ============================ =====================================
+4            82,284                       14.2 net symbols a cycle
+3            63,551                       10.7
+2            about 45,000                 7.1
+============ ============================ =====================================
+
+``ENGINES`` is 2, the setting nearest 38,000. The chip then places four
+subsystems on each lane instead of two, each taking a quarter of the lane's
+samples, so a subsystem must sustain 28.333 GBd / 4 / 1.125 GHz = 6.3 net
+symbols a cycle, and the workload feed becomes 7.0 samples a cycle (valid in
+7 of 16 cycles, 6.9 net symbols a cycle). The engine interval at that feed
+stays 594 cycles, the decoder need falls to 0.108 codewords a cycle against
+the three lanes' 0.25, and the admission rule for the extrinsics SRAM is met
+by construction, because a partition has only two engines.
+
 Symbol mapping
 --------------
 

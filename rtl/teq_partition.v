@@ -1,5 +1,5 @@
 module teq_partition #(
-  parameter ENGINES = 4
+  parameter ENGINES = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -67,6 +67,18 @@ the RTL must follow it.
 * Only a block that has received at least one beat can be aborted. Blocks of a
   cut frame that never began do not exist: they take no turn in the dealing,
   are not counted and do not appear on the decision link.
+* An aborted block is erased for each of its net beats (frame beats
+  ``4Cj + 1`` to ``4Cj + 4C``) that arrived. One that received only its first
+  beat is not on the link at all but keeps its block number.
+* An uncertain block that is then aborted leaves ``BLK_ABORTED`` unpredicted,
+  because a dropped block that a frame start cuts may or may not count as
+  aborted.
+* ``PASS2_STALLS`` counts a cycle once per partition however many of its
+  engines wait, and its value is left to timing.
+* The adapter's pending flags (a flag per tap, the current value broadcast,
+  the flag cleared by a configuration write) are not modelled. The model
+  applies reports to the accumulators block by block and no case writes a
+  tap while LMS is enabled, so the flags change nothing that it computes.
 * A write stores only the register's field, and a read returns the field with
   zeros above it, so a ``TAPk`` of -13 reads as 0x00F3.
 * Writes to 0x30 to 0x3A and to unmapped addresses count in ``CFG_ERRORS``.
@@ -89,12 +101,36 @@ Bound                                         Cycles
 ============================================= =====================
 pass one begins after the block's last beat   at most 32
 a pass (``64C + 18`` steps)                   at most ``64C + 82``
-pass two waiting for priors                   at most 200
+pass two waiting for priors                   at most 100
 block delivered after its last pass           at most 64
+collector time a block                        ``4C + 8``
 counter settled after its last event          16
 tap or target write reaches the partitions    16 (interface)
 ============================================= =====================
 
+With ``ENGINES`` at 2, blocks of a partition go to engines 0 and 1 in turn
+and each engine runs its blocks one after the other, so a block starts no
+later than its ready time or the bound on the end of the engine's previous
+block. An engine writes its decision words only once the readout buffer has
+taken those of its previous block, so the bound on a block's end is also at
+least the bound on the previous block's delivery plus one more pass. A block
+of 4 codewords with both passes is bounded at 776 cycles of engine time
+against 594 cycles between the blocks of one engine at the workload feed.
+
+The prior wait follows from the decoder. Sixteen engines in pass one make at
+most one codeword each 64 cycles each, 0.25 codewords a cycle, which the
+three lanes take exactly. A codeword therefore waits at most about 64 cycles
+for a lane, and its priors are written within about 100 cycles of its last
+extrinsic. Pass two reaches codeword ``k`` about ``64C - 56`` cycles after
+pass one finished it, so only 2-codeword blocks can wait, and by less than
+50 cycles.
+
+An uncertain block (``A``) may go to either engine or be dropped. Its
+partition is bounded as if it ran after every block dealt to it before. Once
+that bound has passed the model no longer knows which engine takes the next
+block, but every engine is idle. Decision words of the earlier blocks may
+still be waiting for the readout buffer, so their delivery bound is carried
+over.
 A counter is given a value only when it is settled. ``BLK_DELIVERED``,
 ``BLK_DROPPED`` and ``SYNDROME_FAILS`` are given one only when no earlier
 block is ``A`` and every finished block has surely been delivered.
@@ -114,39 +150,55 @@ samples, and constant inputs that tie every metric) and the decoder with 285
 codewords (clean, one, two, three and five errors, ties in reliability, zero
 LLRs, random LLRs).
 
+The table below was made by ``python3 model/gen_cases.py --out tests/cases``
+(cycles are those of the stimulus, without the wait after ``E``).
+
 ======== ====== ======================== =======================================
 Case     Cycles Blocks                   Content
 ======== ====== ======================== =======================================
-workload 4474   128 D                    14.0 samples a cycle, frames of 8
-                                         blocks of 4 codewords, final counters
-lengths  3276   132 D, 220 A             4, 3 and 2 codewords and 1 codeword
-                                         without pass two, back to back
-seams    1769   27 D, 7 E                frames of 1, 2, 3 and 8 blocks, early
-                                         frame starts, stray and type-3 beats
-reset    3720   102 D                    two resets of 8 cycles in traffic,
+workload 3606   56 D                     7.0 samples a cycle (7 beats in 16
+                                         cycles, 6.9 net symbols against a
+                                         capacity of 7.1), frames of 8 blocks
+                                         of 4 codewords, final counters
+lengths  3723   160 D, 24 A              1 codeword without pass two, then 2, 3
+                                         and 4 codewords, each back to back
+seams    2360   30 D, 11 E (50 erased    frames of 1, 2, 3 and 8 blocks, early
+                beats, 4 blocks with     frame starts after 0, 1 and several
+                none)                    net beats, stray and type-3 beats
+reset    2770   46 D                     two resets of 8 cycles in traffic,
                                          beats in and just after the ignored
                                          window
 config   1180   28 D                     pass enable, length, taps and target
                                          between frames and inside a frame
-status   1750   28 D                     28 status replies, unmapped and
+status   3132   28 D                     status replies, unmapped and
                                          read-only addresses, invalid opcodes,
-                                         eight reads back to back
-lms      2952   176 T                    adaptation from pass-through taps
+                                         eight reads back to back, a frame
+                                         misaligned by 5 symbols
+lms      2518   112 T                    adaptation from pass-through taps
 ======== ====== ======================== =======================================
 
+Every section of the lengths case is fed back to back, above its capacity,
+and is preceded by the least idle time with which the bounds give the first
+three blocks of every engine a slot. In the last section the fifth block of
+every engine finds three slots in use even at the least processing time of
+two passes, so the design must drop some of the blocks marked ``A``.
+
+In the status case the aligned frames make ``SYNDROME_FAILS`` 26 (of 96
+codewords), and the frame whose codewords lag its net symbols by 5 symbols
+adds 16, every one of its codewords.
 A burst of nine reads is in no case. Replies may leave as soon as no block is
 being sent, so how many reads wait when the ninth arrives is not set by the
 stimulus.
 
 The lms case uses a channel whose ADC gain is 20.5 instead of 17, so the
-pass-through taps are 21% too strong, with noise sigma 0.33, step 2 and pass
-two off. The model applies each report block by block, reaching the taps 2, 5,
-8, 12 or 20 blocks after the block that made it, which spans the delays that
-the design can have at this feed. The last 32 blocks allow 15 symbol errors,
-4 more than the worst of those runs. An adapter that never updates puts 27 of
-the 32 blocks over the allowance, and one with the sign reversed puts all 32
-over. One at half the step stays within it, so the case does not check the
-step size.
+pass-through taps are 21% too strong, with noise sigma 0.33, step 2, pass two
+off and 12 samples a cycle (3 beats in 4 cycles). With 2 engines a partition
+half the blocks report. The model applies each report block by block,
+reaching the taps 2, 5, 8, 12 or 20 blocks after the block that made it. The
+last 32 blocks allow 19 symbol errors, 4 more than the worst of those runs. An
+adapter that never updates puts 20 of the 32 blocks over the allowance, and
+one with the sign reversed puts all 32 over. One at half the step stays
+within it, so the case does not check the step size.
 
 Bit error rate
 --------------
@@ -172,10 +224,10 @@ together, in floating point, to make the prefilter output equal
 of the rounded taps and rounded to 6 and 5 bits.
 
 Table generated by ``python3 model/ber.py --blocks 2000 --sigma 0.32 0.36
-0.40`` (2000 blocks of 4 codewords a point, 256,000 bits a codeword position).
-The taps were ``[0, 0, 0, 0, 0, 0, -2, 30, 3, 0, 0, 0, 0, 0, 0]`` at 18.2 dB
-and the same with ``c_8 = 2`` at the two lower ratios, and the target was
-``[10, 3, 2, -1, 1, 1, 0]`` at all three.
+0.40 --jobs 2`` (2000 blocks of 4 codewords a point, 256,000 bits a codeword
+position). The taps were ``[0, 0, 0, 0, 0, 0, -2, 30, 3, 0, 0, 0, 0, 0, 0]``
+at 18.2 dB and the same with ``c_8 = 2`` at the two lower ratios, and the
+target was ``[10, 3, 2, -1, 1, 1, 0]`` at all three.
 
 ======= ==== ========= ========= ========= ========= ========= ==========
 SNR dB  Pass First     Second    Third     Last      All       Codewords
@@ -183,11 +235,11 @@ SNR dB  Pass First     Second    Third     Last      All       Codewords
                                                                check
 ======= ==== ========= ========= ========= ========= ========= ==========
 18.2    one  1.25e-03  1.30e-03  1.18e-03  1.30e-03  1.26e-03  0.103
-18.2    two  7.88e-03  7.41e-03  7.71e-03  7.58e-03  7.64e-03
+18.2    two  3.28e-04  2.70e-04  3.67e-04  3.87e-04  3.38e-04
 17.2    one  3.84e-03  3.66e-03  3.58e-03  3.71e-03  3.70e-03  0.262
-17.2    two  8.19e-03  8.98e-03  8.29e-03  9.41e-03  8.72e-03
+17.2    two  1.59e-03  1.69e-03  1.43e-03  1.64e-03  1.59e-03
 16.3    one  8.42e-03  7.63e-03  8.22e-03  8.54e-03  8.21e-03  0.477
-16.3    two  1.25e-02  1.20e-02  1.29e-02  1.30e-02  1.26e-02
+16.3    two  5.46e-03  5.20e-03  5.24e-03  5.24e-03  5.29e-03
 ======= ==== ========= ========= ========= ========= ========= ==========
 
 The operating point of the bench cases is 17.2 dB (sigma 0.36), where pass
@@ -204,10 +256,7 @@ the spread of the difference and without a consistent sign, so
 the 16 symbols of overlap at each end cover the prefilter span, the tail
 warm-up and the decision delay.
 
-Pass two is worse than pass one at every point. The cause is in step 6 of
-the inner decoder. A bit in which no candidate differs from the decision gets
-``rho = 16``, while pass one gives most bits an LLR of 31, so step 7 yields a
-prior of ``floor((16 - 31) / 2) = -8`` against the decided value for almost
-every bit. Pass two then overturns decisions that had weak channel evidence.
-The model follows the plan as written, so this table shows the plan's
-arithmetic, not a target for it.
+Pass two improves on pass one at every point, by a factor of 3.7 at 18.2 dB,
+2.3 at 17.2 dB and 1.6 at 16.3 dB. The longer run at the operating point gave
+1.63e-3, 1.67e-3, 1.66e-3 and 1.78e-3 after pass two by position (3.72e-3
+and 1.68e-3 over all), with standard errors of 5 to 6%.

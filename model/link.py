@@ -1,7 +1,7 @@
 import teq
 
 PARTITIONS = 8
-ENGINES = 4
+ENGINES = 2
 SLOTS = 3
 IGNORED_AFTER_RESET = 6
 
@@ -9,7 +9,7 @@ IGNORED_AFTER_RESET = 6
 # blocks certainly find a slot and which counters are settled at a read
 START_AFTER_LAST_BEAT = 32
 PASS_OVERHEAD = 64
-PRIOR_WAIT = 200
+PRIOR_WAIT = 100
 DELIVERY_AFTER_END = 64
 SETTLE = 16
 TAP_WRITE_REACH = 16
@@ -43,12 +43,21 @@ def target_of(regs):
     return (teq.signed(regs[0x20], 6),) + tuple(teq.signed(regs[0x21 + m], 5) for m in range(6))
 
 
-def process_cycles(cwords, pass2):
+def pass_cycles(cwords, pass2):
     steps = 64 * cwords + 18
-    total = steps + PASS_OVERHEAD
+    return steps + PASS_OVERHEAD + (PRIOR_WAIT if pass2 else 0)
+
+
+def process_cycles(cwords, pass2):
+    total = pass_cycles(cwords, 0)
     if pass2:
-        total += steps + PASS_OVERHEAD + PRIOR_WAIT
+        total += pass_cycles(cwords, 1)
     return total
+
+
+def net_beats(beats, cwords):
+    # net beats of a block are its beats 1 to 4C
+    return max(0, min(len(beats) - 1, 4 * cwords))
 
 
 class Block:
@@ -67,6 +76,7 @@ class Block:
         self.latest_start = None
         self.latest_end = None
         self.latest_out = None
+        self.erased = 0
         self.result = None
 
 
@@ -78,10 +88,22 @@ class Partition:
         self.pointer = 0
         self.engines = [[] for _ in range(ENGINES)]
         self.uncertain_until = None
+        self.uncertain_out = 0
+        self.copy_floor = 0
+
+    def forget(self):
+        # which engine takes the next block is unknown after an uncertain
+        # block, but every engine is idle by then; the decision words of the
+        # forgotten blocks may still wait for the readout buffer
+        floor = max([self.copy_floor] + [b.latest_out for e in self.engines for b in e
+                                         if b.latest_out is not None])
+        floor = max(floor, self.uncertain_out)
+        self.clear()
+        self.copy_floor = floor
 
     def settle(self, cycle):
         if self.uncertain_until is not None and cycle >= self.uncertain_until:
-            self.clear()
+            self.forget()
 
     def occupied(self, engine, cycle):
         return sum(1 for b in self.engines[engine] if b.latest_end is None or b.latest_end > cycle)
@@ -243,6 +265,7 @@ class Link:
             self.abort_unsure = True
         b.state = "aborted"
         b.mode = "E"
+        b.erased = net_beats(b.beats, b.cwords)
         b.last = cycle
         self.bump("BLK_ABORTED", cycle)
         part = self.partitions[b.partition]
@@ -257,23 +280,29 @@ class Link:
         part = self.partitions[b.partition]
         work = process_cycles(b.cwords, b.pass2)
         ready = cycle + START_AFTER_LAST_BEAT
+        b.erased = 4 * b.cwords
         if b.engine is not None:
-            before = [o.latest_end for o in part.engines[b.engine] if o is not b and o.number < b.number]
-            b.latest_start = max([ready] + [e for e in before if e is not None])
+            before = [o for o in part.engines[b.engine] if o is not b and o.number < b.number]
+            b.latest_start = max([ready] + [o.latest_end for o in before if o.latest_end is not None])
             b.latest_end = b.latest_start + work
+
+            # the engine writes its decision words only once the readout
+            # buffer has taken those of its previous block
+            copied = max([part.copy_floor] + [o.latest_out for o in before if o.latest_out is not None])
+            b.latest_end = max(b.latest_end, copied + pass_cycles(b.cwords, b.pass2))
             part.pointer = (part.pointer + 1) % ENGINES
         else:
             ends = [o.latest_end for e in part.engines for o in e if o.latest_end is not None]
+            outs = [o.latest_out for e in part.engines for o in e if o.latest_out is not None]
             base = max([ready] + ends + ([part.uncertain_until] if part.uncertain_until else []))
-            part.uncertain_until = base + work
+            copied = max([part.copy_floor, part.uncertain_out] + outs)
+            part.uncertain_until = max(base + work, copied + pass_cycles(b.cwords, b.pass2))
             b.latest_start = None
             b.latest_end = part.uncertain_until
-        if b.latest_start is not None:
-            b.latest_out = max(self.last_out, b.latest_end + DELIVERY_AFTER_END) + 4 * b.cwords + 8
-            self.last_out = b.latest_out
-        else:
-            b.latest_out = None
-            self.last_out = 10 ** 12
+        b.latest_out = max(self.last_out, b.latest_end + DELIVERY_AFTER_END) + 4 * b.cwords + 8
+        self.last_out = b.latest_out
+        if b.engine is None:
+            part.uncertain_out = max(part.uncertain_out, b.latest_out)
         b.writes = self.writes
 
     def candidate_configs(self, b):

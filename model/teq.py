@@ -264,10 +264,12 @@ def siso(llrs):
         others = [metrics[t] for t in range(4) if cands[t][i] != d[i]]
         if others:
             rho = min(min(others) - best, 31)
+            out = -rho if d[i] else rho
+            extrinsic = out - llrs[i]
         else:
-            rho = 16
-        out = -rho if d[i] else rho
-        priors.append(clip((out - llrs[i]) >> 1, -31, 31))
+            # no competitor: fixed extrinsic, the input is not subtracted
+            extrinsic = -16 if d[i] else 16
+        priors.append(clip(extrinsic >> 1, -31, 31))
     return priors, fail, cands
 
 

@@ -2,12 +2,10 @@ module teq_collector (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
-  input  wire        ord_push_old,
-  input  wire        ord_erase_old,
-  input  wire [1:0]  ord_cwords_old,
-  input  wire        ord_push_new,
-  input  wire        ord_erase_new,
-  input  wire [1:0]  ord_cwords_new,
+  input  wire        ord_push,
+  input  wire        ord_erase,
+  input  wire [3:0]  ord_last,
+  input  wire [2:0]  ord_part,
   input  wire [7:0]  dcs_ready,
   input  wire        dcs_valid,
   input  wire [63:0] dcs_data,
@@ -25,12 +23,10 @@ module teq_collector (
   genvar e;
 
   // inputs from the spine
-  reg        push_old;
-  reg        erase_old;
-  reg [1:0]  cwords_old;
-  reg        push_new;
-  reg        erase_new;
-  reg [1:0]  cwords_new;
+  reg        fate_valid;
+  reg        fate_erase;
+  reg [3:0]  fate_last;
+  reg [2:0]  fate_part;
   reg [7:0]  ready;
   reg        word_valid;
   reg [63:0] word_data;
@@ -39,14 +35,12 @@ module teq_collector (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      push_old <= 1'b0;
-      push_new <= 1'b0;
+      fate_valid <= 1'b0;
       ready <= 8'd0;
       word_valid <= 1'b0;
       reply_in <= 1'b0;
     end else begin
-      push_old <= ord_push_old;
-      push_new <= ord_push_new;
+      fate_valid <= ord_push;
       ready <= dcs_ready;
       word_valid <= dcs_valid;
       reply_in <= reply_valid;
@@ -54,78 +48,126 @@ module teq_collector (
   end
 
   always @(posedge clk) begin
-    erase_old <= ord_erase_old;
-    cwords_old <= ord_cwords_old;
-    erase_new <= ord_erase_new;
-    cwords_new <= ord_cwords_new;
+    fate_erase <= ord_erase;
+    fate_last <= ord_last;
+    fate_part <= ord_part;
     word_data <= dcs_data;
     reply_word <= reply_data;
   end
 
-  // block fates in link order. Dropped blocks of short frames pile up behind
-  // blocks still in the partitions, so the queue holds one fate bit for each
-  // of 512 blocks, and the block length once for each run of equal lengths.
-  reg       order_erase [0:511];
-  reg [8:0] order_write;
-  reg [8:0] order_read;
-  reg [9:0] order_count;
+  // block fates in link order. An entry holds a run of up to 63 erased
+  // blocks of one length and then, optionally, one delivered block with
+  // its partition. Erased blocks with no net beat leave no entry. Runs are
+  // merged, so the queue needs one entry for each block that the partitions
+  // can hold (11 a partition with two engines) and one for each change of
+  // erased length between them, which takes a frame start or a drop.
+  localparam ORDER_DEPTH = 128;
 
-  wire [8:0] order_second = push_old ? order_write + 9'd1 : order_write;
-  wire [1:0] order_pushes = {1'b0, push_old} + {1'b0, push_new};
+  reg        order_block [0:ORDER_DEPTH-1];
+  reg [2:0]  order_part [0:ORDER_DEPTH-1];
+  reg [1:0]  order_cwords [0:ORDER_DEPTH-1];
+  reg [3:0]  order_run_last [0:ORDER_DEPTH-1];
+  reg [5:0]  order_run_count [0:ORDER_DEPTH-1];
+  reg [6:0]  order_write;
+  reg [6:0]  order_read;
+  reg [7:0]  order_count;
+
+  // run still open at the tail
+  reg [3:0]  tail_last;
+  reg [5:0]  tail_count;
+
+  // head entry, held in registers off the queue's read path
+  reg        head_valid;
+  reg        head_block;
+  reg [2:0]  head_part;
+  reg [1:0]  head_cwords;
+  reg [3:0]  head_run_last;
+  reg [5:0]  head_run_count;
+
+  wire erased_in = fate_valid && fate_erase;
+  wire block_in = fate_valid && !fate_erase;
+  wire tail_match = tail_count != 6'd0 && tail_count != 6'd63 && tail_last == fate_last;
+  wire push_run = erased_in && tail_count != 6'd0 && !tail_match;
+  wire flush = !fate_valid && tail_count != 6'd0 && !head_valid && order_count == 8'd0;
+  wire push = push_run || block_in || flush;
+
+  wire pop;
+  wire head_load = pop || !head_valid;
+  wire from_queue = head_load && order_count != 8'd0;
+  wire bypass = head_load && order_count == 8'd0 && push;
+  wire enqueue = push && !bypass;
 
   always @(posedge clk) begin
-    if (push_old)
-      order_erase[order_write] <= erase_old;
-    if (push_new)
-      order_erase[order_second] <= erase_new;
+    if (enqueue) begin
+      order_block[order_write] <= block_in;
+      order_part[order_write] <= fate_part;
+      order_cwords[order_write] <= fate_last[3:2];
+      order_run_last[order_write] <= tail_last;
+      order_run_count[order_write] <= tail_count;
+    end
   end
 
-  // runs of equal block length
-  reg [1:0] run_cwords [0:15];
-  reg [8:0] run_count [0:15];
-  reg [3:0] run_head;
-  reg [3:0] run_tail;
-  reg [4:0] run_used;
+  always @(posedge clk) begin
+    if (from_queue) begin
+      head_block <= order_block[order_read];
+      head_part <= order_part[order_read];
+      head_cwords <= order_cwords[order_read];
+      head_run_last <= order_run_last[order_read];
+      head_run_count <= order_run_count[order_read];
+    end else if (bypass) begin
+      head_block <= block_in;
+      head_part <= fate_part;
+      head_cwords <= fate_last[3:2];
+      head_run_last <= tail_last;
+      head_run_count <= tail_count;
+    end
+  end
 
-  wire [1:0] push_cwords = push_old ? cwords_old : cwords_new;
-  wire [3:0] run_last = run_tail - 4'd1;
-  wire       run_join = order_pushes != 2'd0 && run_used != 5'd0 && run_cwords[run_last] == push_cwords && run_count[run_last] < 9'd510;
-  wire       run_open = order_pushes != 2'd0 && !run_join;
+  always @(posedge clk) begin
+    if (erased_in && !tail_match)
+      tail_last <= fate_last;
+  end
 
-  wire       head_erase = order_erase[order_read];
-  wire [1:0] head_cwords = run_cwords[run_head];
-  wire [3:0] head_words = {1'b0, head_cwords, 1'b0} + 4'd3;
+  order_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enqueue && !from_queue && order_count == ORDER_DEPTH));
 
-  // fetch: ask for a delivered block when its words fit. Columns 0 and 1
-  // see the take and return their words through the repeater stage, two
-  // cycles later than columns 2 and 3, so takes are spaced by the burst
-  // length plus two to keep the bursts apart.
+  // fetch: erased blocks of the head run first, then its delivered block
+  // when the block's words fit. Columns 0 and 1 see the take and return
+  // their words through the repeater stage, two cycles later than columns
+  // 2 and 3, so takes are spaced by the burst length plus two to keep the
+  // bursts apart.
   localparam DEPTH = 16;
 
-  reg [2:0] block_part;
+  reg [5:0] run_taken;
   reg [4:0] fifo_count;
   reg [4:0] inflight;
   reg [3:0] spacing;
   reg [2:0] desc_count;
-  reg [2:0] desc [0:3];
+  reg [4:0] desc [0:3];
   reg [1:0] desc_write;
   reg [1:0] desc_read;
 
+  wire [3:0] head_words = {1'b0, head_cwords, 1'b0} + 4'd3;
+  wire       head_run_left = head_run_count != run_taken;
+
   wire fits = {1'b0, fifo_count} + {1'b0, inflight} + {2'd0, head_words} <= DEPTH;
-  wire can_fetch = order_count != 10'd0 && desc_count != 3'd4;
-  wire fetch_erased = can_fetch && head_erase;
-  wire fetch_take = can_fetch && !head_erase && ready[block_part] && fits && spacing == 4'd0;
+  wire can_fetch = head_valid && desc_count != 3'd4;
+  wire fetch_erased = can_fetch && head_run_left;
+  wire fetch_take = can_fetch && !head_run_left && head_block && ready[head_part] && fits && spacing == 4'd0;
   wire fetch = fetch_erased || fetch_take;
+  wire run_ends = fetch_erased && run_taken + 6'd1 == head_run_count;
+  assign pop = fetch_take || (run_ends && !head_block);
 
   wire word_pop;
   wire desc_pop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= 9'd0;
-      order_read <= 9'd0;
-      order_count <= 10'd0;
-      block_part <= 3'd0;
+      order_write <= 7'd0;
+      order_read <= 7'd0;
+      order_count <= 8'd0;
+      head_valid <= 1'b0;
+      tail_count <= 6'd0;
+      run_taken <= 6'd0;
       inflight <= 5'd0;
       spacing <= 4'd0;
       dcs_take <= 8'd0;
@@ -133,15 +175,23 @@ module teq_collector (
       desc_write <= 2'd0;
       desc_read <= 2'd0;
     end else begin
-      order_write <= order_write + {7'd0, order_pushes};
-      order_read <= order_read + {8'd0, fetch};
-      order_count <= order_count + {8'd0, order_pushes} - {9'd0, fetch};
-      if (fetch)
-        block_part <= block_part + 3'd1;
+      order_write <= order_write + {6'd0, enqueue};
+      order_read <= order_read + {6'd0, from_queue};
+      order_count <= order_count + {7'd0, enqueue} - {7'd0, from_queue};
+      if (head_load)
+        head_valid <= from_queue || bypass;
+      if (block_in || flush)
+        tail_count <= 6'd0;
+      else if (erased_in)
+        tail_count <= tail_match ? tail_count + 6'd1 : 6'd1;
+      if (pop)
+        run_taken <= 6'd0;
+      else if (fetch_erased)
+        run_taken <= run_taken + 6'd1;
       inflight <= inflight + (fetch_take ? {1'b0, head_words} : 5'd0) - {4'd0, word_valid};
       spacing <= fetch_take ? head_words + 4'd1 : (spacing != 4'd0) ? spacing - 4'd1 : 4'd0;
       for (k = 0; k < 8; k = k + 1)
-        dcs_take[k] <= fetch_take && block_part == k;
+        dcs_take[k] <= fetch_take && head_part == k;
       desc_count <= desc_count + {2'd0, fetch} - {2'd0, desc_pop};
       if (fetch)
         desc_write <= desc_write + 2'd1;
@@ -150,35 +200,9 @@ module teq_collector (
     end
   end
 
-  wire shared_run = run_join && run_last == run_head;
-  wire head_done = fetch && !shared_run && run_count[run_head] == 9'd1;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      run_head <= 4'd0;
-      run_tail <= 4'd0;
-      run_used <= 5'd0;
-    end else begin
-      run_head <= run_head + {3'd0, head_done};
-      run_tail <= run_tail + {3'd0, run_open};
-      run_used <= run_used + {4'd0, run_open} - {4'd0, head_done};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (run_open) begin
-      run_cwords[run_tail] <= push_cwords;
-      run_count[run_tail] <= {7'd0, order_pushes};
-    end
-    if (run_join)
-      run_count[run_last] <= run_count[run_last] + {7'd0, order_pushes} - {8'd0, fetch && shared_run};
-    if (fetch && !shared_run)
-      run_count[run_head] <= run_count[run_head] - 9'd1;
-  end
-
   always @(posedge clk) begin
     if (fetch)
-      desc[desc_write] <= {head_erase, head_cwords};
+      desc[desc_write] <= fetch_erased ? {1'b1, head_run_last} : {1'b0, head_cwords, 2'b11};
   end
 
   // decision words, one gated register per entry
@@ -244,19 +268,18 @@ module teq_collector (
   // emit: replies only between blocks
   reg        in_block;
   reg        block_erase;
-  reg [1:0]  block_cwords;
+  reg [3:0]  block_last;
   reg [3:0]  beat;
 
-  wire [2:0]  next_desc = desc[desc_read];
+  wire [4:0]  next_desc = desc[desc_read];
   wire        between = !in_block;
   assign      reply_pop = between && reply_count != 4'd0;
-  wire        open_block = between && reply_count == 4'd0 && desc_count != 3'd0 && (next_desc[2] || fifo_count != 5'd0);
+  wire        open_block = between && reply_count == 4'd0 && desc_count != 3'd0 && (next_desc[4] || fifo_count != 5'd0);
   assign      desc_pop = open_block;
-  wire        use_erase = in_block ? block_erase : next_desc[2];
-  wire [1:0]  use_cwords = in_block ? block_cwords : next_desc[1:0];
+  wire        use_erase = in_block ? block_erase : next_desc[4];
+  wire [3:0]  beat_last = in_block ? block_last : next_desc[3:0];
   wire [3:0]  use_beat = in_block ? beat : 4'd0;
   wire        sending = open_block || (in_block && (block_erase || fifo_count != 5'd0));
-  wire [3:0]  beat_last = {use_cwords, 2'b11};
   wire        upper = !use_beat[0];
   wire        last = use_beat == beat_last;
   assign      word_pop = sending && !use_erase && (upper || last);
@@ -277,21 +300,21 @@ module teq_collector (
       end
       dec_valid <= sending || reply_pop;
       reply_sent <= reply_pop;
-      ev_delivered <= open_block && !next_desc[2];
+      ev_delivered <= open_block && !next_desc[4];
     end
   end
 
   always @(posedge clk) begin
     if (open_block) begin
-      block_erase <= next_desc[2];
-      block_cwords <= next_desc[1:0];
+      block_erase <= next_desc[4];
+      block_last <= next_desc[3:0];
     end
     if (reply_pop) begin
       dec_type <= 2'd1;
       dec_data <= {10'd0, replies[reply_read]};
     end else begin
-      dec_type <= use_erase ? 2'd2 : 2'd0;
-      dec_data <= use_erase ? 32'd0 : upper ? head_word[63:32] : head_word[31:0];
+      dec_type <= sending && use_erase ? 2'd2 : 2'd0;
+      dec_data <= !sending || use_erase ? 32'd0 : upper ? head_word[63:32] : head_word[31:0];
     end
   end
 

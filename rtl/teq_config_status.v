@@ -21,9 +21,9 @@ module teq_config_status (
   input  wire [3:0]   offer_index,
   input  wire [7:0]   offer_value,
   output wire         offer_take,
-  output reg          tap_write,
-  output reg  [3:0]   tap_index,
-  output reg  [7:0]   tap_value,
+  output wire         tap_write,
+  output wire [3:0]   tap_index,
+  output wire [7:0]   tap_value,
   output reg          lms_enable,
   output reg  [3:0]   lms_step,
   output reg          cfg_write,
@@ -47,7 +47,6 @@ module teq_config_status (
   reg         in_delivered;
   reg         in_sent;
   reg [7:0]   in_stall;
-  reg [39:0]  in_turnaround;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -75,7 +74,6 @@ module teq_config_status (
     in_opcode <= msg_opcode;
     in_addr <= msg_addr;
     in_data <= msg_data;
-    in_turnaround <= sts_turnaround;
   end
 
   // address decode
@@ -126,26 +124,26 @@ module teq_config_status (
   always @(*)
     lms_enable = ctrl[1];
 
-  // configuration bus: writes first, then the adapter's taps
+  // configuration bus: writes first, then the adapter's taps. The adapter
+  // sees a tap write in the same cycle, so the tap's pending flag is
+  // cleared before the next offer and a read that follows gets the new tap.
   wire bus_write = do_write && (is_tap || is_target);
 
   assign offer_take = offer_valid && !bus_write;
+  assign tap_write = do_write && is_tap;
+  assign tap_index = in_addr[3:0];
+  assign tap_value = in_data[7:0];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cfg_write <= 1'b0;
-      tap_write <= 1'b0;
-    end else begin
+    else
       cfg_write <= bus_write || offer_valid;
-      tap_write <= do_write && is_tap;
-    end
   end
 
   always @(posedge clk) begin
     cfg_addr <= bus_write ? in_addr : {2'b01, offer_index};
     cfg_data <= bus_write ? (is_tap ? {8'd0, in_data[7:0]} : in_addr[3:0] == 4'd0 ? {10'd0, in_data[5:0]} : {11'd0, in_data[4:0]}) : {8'd0, offer_value};
-    tap_index <= in_addr[3:0];
-    tap_value <= in_data[7:0];
   end
 
   // counters
@@ -169,8 +167,8 @@ module teq_config_status (
     worst = 5'd0;
     for (k = 0; k < 8; k = k + 1) begin
       stall_sum = stall_sum + {3'd0, in_stall[k]};
-      if (in_turnaround[5*k+:5] > worst)
-        worst = in_turnaround[5*k+:5];
+      if (sts_turnaround[5*k+:5] > worst)
+        worst = sts_turnaround[5*k+:5];
     end
   end
 

@@ -20,12 +20,10 @@ module teq_distributor (
   output reg          ev_stray,
   output reg          ev_dropped,
   output reg  [1:0]   ev_aborted,
-  output reg          ord_push_old,
-  output reg          ord_erase_old,
-  output reg  [1:0]   ord_cwords_old,
-  output reg          ord_push_new,
-  output reg          ord_erase_new,
-  output reg  [1:0]   ord_cwords_new
+  output reg          ord_push,
+  output reg          ord_erase,
+  output reg  [3:0]   ord_last,
+  output reg  [2:0]   ord_part
 );
 
   // rst_n is first sampled high at edge 0 and passes the synchroniser at
@@ -205,18 +203,23 @@ module teq_distributor (
     msg_data <= link_data[31:16];
   end
 
-  // block fates in link order and events
+  // block fates in link order. An undelivered block leaves one erased beat
+  // for each net beat that arrived. At a frame start the old block is open
+  // only in the beat after the new one opened, so at most one of the two
+  // has net beats.
+  wire [3:0] full_last = {frame_cwords, 2'b11};
+  wire       new_some = phase != 4'd1;
+  wire [3:0] new_last = (phase == 4'd0) ? {frame_cwords, 2'b10} : phase - 4'd2;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      ord_push_old <= 1'b0;
-      ord_push_new <= 1'b0;
+      ord_push <= 1'b0;
       ev_frame <= 1'b0;
       ev_stray <= 1'b0;
       ev_dropped <= 1'b0;
       ev_aborted <= 2'd0;
     end else begin
-      ord_push_old <= (early && old_open) || (!early && closes_old);
-      ord_push_new <= early && new_open;
+      ord_push <= early ? (old_open || (new_open && new_some)) : closes_old;
       ev_frame <= is_start;
       ev_stray <= is_stray;
       ev_dropped <= opens && !room;
@@ -225,10 +228,9 @@ module teq_distributor (
   end
 
   always @(posedge clk) begin
-    ord_erase_old <= early || !old_live;
-    ord_cwords_old <= frame_cwords;
-    ord_erase_new <= 1'b1;
-    ord_cwords_new <= frame_cwords;
+    ord_erase <= early || !old_live;
+    ord_last <= (early && !old_open) ? new_last : full_last;
+    ord_part <= old_part;
   end
 
 endmodule

@@ -21,9 +21,9 @@ module teq_lms_adapter (
   integer k;
   genvar t;
 
-  // reports as seen at the spine centre
-  reg [7:0]   report_valid;
-  reg [127:0] report_data;
+  // valids as seen at the spine centre. A report stays unchanged until its
+  // ack, so the data is taken straight from the spine registers.
+  reg [7:0] report_valid;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -31,9 +31,6 @@ module teq_lms_adapter (
     else
       report_valid <= lms_valid;
   end
-
-  always @(posedge clk)
-    report_data <= lms_data;
 
   // a partition's valid stays high for a few cycles after its ack, so it is
   // ignored for 8 cycles
@@ -89,7 +86,7 @@ module teq_lms_adapter (
   end
 
   always @(posedge clk)
-    taken_data <= report_data[16*pick+:16];
+    taken_data <= lms_data[16*pick+:16];
 
   // sign-sign update of the accumulators
   reg [13:0] acc [0:14];

@@ -55,15 +55,20 @@ module teq_siso_lane (
     .gclk    (emit_clk)
   );
 
-  // input register and delay line
-  reg [63:0] line [0:13];
-  reg [3:0]  line_tail;
+  // input register and delay line. The prior of a plain bit depends only
+  // on its sign, so the last two stages keep the odd bits, where every
+  // field of a word has its sign.
+  reg [63:0] line [0:11];
+  reg [31:0] sign_line [0:1];
 
   always @(posedge clk) begin
     line[0] <= in_data;
-    for (i = 1; i < 14; i = i + 1)
+    for (i = 1; i < 12; i = i + 1)
       line[i] <= line[i-1];
-    line_tail <= line[13][63:60];
+    for (i = 0; i < 32; i = i + 1) begin
+      sign_line[0][i] <= line[11][2*i+1];
+      sign_line[1][i] <= sign_line[0][i];
+    end
   end
 
   // word position of the incoming beat
@@ -314,14 +319,6 @@ module teq_siso_lane (
     end
   end
 
-  wire [767:0] codeword;
-
-  generate
-    for (k = 0; k < 12; k = k + 1) begin : g_cw
-      assign codeword[64*k+63:64*k] = line[12-k];
-    end
-  endgenerate
-
   wire [6:0] u1 = least_index[0];
   wire [6:0] u2 = least_index[1];
 
@@ -424,8 +421,6 @@ module teq_siso_lane (
   reg [6:0]  spot_pos [0:6];
   reg [7:0]  spot_neg [0:6];
   reg [6:0]  spot_hard;
-  reg [2:0]  part_hold;
-  reg [3:0]  tag_hold;
 
   wire [5:0]  metric_le_next;
   wire [79:0] gap_next;
@@ -467,8 +462,6 @@ module teq_siso_lane (
       spot_neg[i] <= -{{2{spot_llr[i][5]}}, spot_llr[i]};
       spot_hard[i] <= spot_llr[i][5];
     end
-    part_hold <= part_in;
-    tag_hold <= tag_in;
   end
 
   always @(posedge clk) begin
@@ -524,11 +517,12 @@ module teq_siso_lane (
         assign nearest[t] = differ[t] && (!differ[0] || beats[4*t+0] || t == 0) && (!differ[1] || beats[4*t+1] || t == 1) && (!differ[2] || beats[4*t+2] || t == 2) && (!differ[3] || beats[4*t+3] || t == 3);
       end
       wire [4:0] nearest_gap = ({5{nearest[0]}} & delta[0]) | ({5{nearest[1]}} & delta[1]) | ({5{nearest[2]}} & delta[2]) | ({5{nearest[3]}} & delta[3]);
-      wire [5:0] rho = (differ == 4'd0) ? 6'd16 : {1'b0, nearest_gap};
       wire       bit_one = spot_hard[j] ^ flip_d;
-      wire [7:0] excess = spot_neg[j] + ({8{bit_one}} ^ {2'd0, rho}) + {7'd0, bit_one};
+      wire [7:0] excess = spot_neg[j] + ({8{bit_one}} ^ {3'd0, nearest_gap}) + {7'd0, bit_one};
       wire [7:0] half = {excess[7], excess[7:1]};
-      assign spot_prior[j] = (half == 8'he0) ? 6'h21 : half[5:0];
+      wire [5:0] fixed = bit_one ? 6'h38 : 6'h08;
+      wire [5:0] clipped = (half == 8'he0) ? 6'h21 : half[5:0];
+      assign spot_prior[j] = (differ == 4'd0) ? fixed : clipped;
     end
   endgenerate
 
@@ -592,21 +586,32 @@ module teq_siso_lane (
     out_phase <= next_phase;
   end
 
-  wire [71:0] out_window = {4'd0, line[12][3:0], line[13], line_tail};
+  // signs in place, other bits of the window are never used
+  reg [63:0] sign_word;
+  reg [3:0]  sign_next;
+
+  always @(*) begin
+    sign_word = 64'd0;
+    for (i = 0; i < 32; i = i + 1)
+      sign_word[2*i+1] = sign_line[1][i];
+    sign_next = {sign_line[0][1], 1'b0, sign_line[0][0], 1'b0};
+  end
+
+  wire [71:0] out_window = {sign_next, sign_word, 4'd0};
   wire [71:0] out_slots = out_phase[0] ? (out_window >> 4) : out_phase[1] ? out_window : (out_window >> 2);
   wire [71:0] out_priors;
 
   generate
     for (k = 0; k < 12; k = k + 1) begin : g_out
       wire [5:0] llr = out_slots[6*k+5:6*k];
-      wire [6:0] plain = (llr[5] ? 7'h70 : 7'h10) - {llr[5], llr};
+      wire [5:0] plain = llr[5] ? 6'h38 : 6'h08;
       wire [6:0] hit = hit_hold[7*k+6:7*k];
       wire [5:0] chosen [0:6];
       for (j = 0; j < 7; j = j + 1) begin : g_hit
         assign chosen[j] = {6{hit[j]}} & (emit_step ? spot_prior[j] : prior_hold[j]);
       end
       wire [5:0] special = chosen[0] | chosen[1] | chosen[2] | chosen[3] | chosen[4] | chosen[5] | chosen[6];
-      assign out_priors[6*k+5:6*k] = (hit != 7'd0) ? special : plain[6:1];
+      assign out_priors[6*k+5:6*k] = (hit != 7'd0) ? special : plain;
     end
   endgenerate
 
@@ -622,9 +627,11 @@ module teq_siso_lane (
   always @(posedge clk)
     out_data <= out_word;
 
+  // the next codeword's tag arrives with its last word, at least 12
+  // cycles later
   always @(posedge emit_clk) begin
-    out_tag <= tag_hold;
-    out_part <= part_hold;
+    out_tag <= tag_in;
+    out_part <= part_in;
   end
 
 endmodule

@@ -101,7 +101,7 @@ module zigzag_teq (
   wire         ev_stray;
   wire         ev_dropped;
   wire [1:0]   ev_aborted;
-  wire [7:0]   order_push;
+  wire [8:0]   order_push;
   wire [7:0]   room_seen;
 
   teq_distributor u_distributor (
@@ -126,12 +126,10 @@ module zigzag_teq (
     .ev_stray       (ev_stray),
     .ev_dropped     (ev_dropped),
     .ev_aborted     (ev_aborted),
-    .ord_push_old   (order_push[0]),
-    .ord_erase_old  (order_push[1]),
-    .ord_cwords_old (order_push[3:2]),
-    .ord_push_new   (order_push[4]),
-    .ord_erase_new  (order_push[5]),
-    .ord_cwords_new (order_push[7:6])
+    .ord_push       (order_push[0]),
+    .ord_erase      (order_push[1]),
+    .ord_last       (order_push[5:2]),
+    .ord_part       (order_push[8:6])
   );
 
   // inner decoder, adapter and status, spine centre
@@ -245,7 +243,7 @@ module zigzag_teq (
 
   // collector, right end
   wire [7:0]  take;
-  wire [7:0]  order_seen;
+  wire [8:0]  order_seen;
   wire [3:0]  west_ready;
   wire        west_valid;
   wire [63:0] west_data;
@@ -270,12 +268,10 @@ module zigzag_teq (
     .clk            (clk),
     .rst_n          (right_rst_n),
     .scan_en        (scan_en),
-    .ord_push_old   (order_seen[0]),
-    .ord_erase_old  (order_seen[1]),
-    .ord_cwords_old (order_seen[3:2]),
-    .ord_push_new   (order_seen[4]),
-    .ord_erase_new  (order_seen[5]),
-    .ord_cwords_new (order_seen[7:6]),
+    .ord_push       (order_seen[0]),
+    .ord_erase      (order_seen[1]),
+    .ord_last       (order_seen[5:2]),
+    .ord_part       (order_seen[8:6]),
     .dcs_ready      ({spine_dcs_ready[7:4], west_ready}),
     .dcs_valid      (west_valid || spine_dcs_valid[7:4] != 4'd0),
     .dcs_data       (west_data | east_merge),
@@ -290,7 +286,7 @@ module zigzag_teq (
   );
 
   // buses through the repeater stage of column 1
-  localparam EAST_WIDTH = 143 + 8 + 65 + 4;
+  localparam EAST_WIDTH = 143 + 9 + 65 + 4;
   localparam WEST_WIDTH = 8;
 
   wire [EAST_WIDTH-1:0] east_in = {spine_dcs_ready[3:0], spine_dcs_valid[3:0] != 4'd0, west_merge, order_push, dist_data, dist_valid[7:4], dist_start[7:4], dist_abort[7:4], dist_cwords, dist_pass2};
@@ -305,10 +301,10 @@ module zigzag_teq (
   wire [1:0]   east_cwords = east_out[2:1];
   wire         east_pass2 = east_out[0];
 
-  assign order_seen = east_out[150:143];
-  assign west_data = east_out[214:151];
-  assign west_valid = east_out[215];
-  assign west_ready = east_out[219:216];
+  assign order_seen = east_out[151:143];
+  assign west_data = east_out[215:152];
+  assign west_valid = east_out[216];
+  assign west_ready = east_out[220:217];
   assign west_take = west_out[7:4];
   assign room_seen = {west_out[3:0], spine_room[3:0]};
 

@@ -1,0 +1,8 @@
+include = "signoff/zigzag_teq.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow or of a study that decided something. A
+figure elsewhere in the project names the run that made it. Slack is at the
+SS corner in functional mode with 5% OCV and the specification's
+uncertainty. Before the clock tree, clocks are ideal and hold is not yet
+repaired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 9 9 9 10 8 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - S1
+     - 9447aa1
+     - synthesis, partition
+     - -251
+     -
+     -
+     -
+     -
+     - 82,284 cells (4 engines), 63,551 (3)
+   * - P0
+     - 555aa09
+     - top placement, 40 um spine
+     - -5 to -78
+     -
+     -
+     - 5 to 7% of the die
+     -
+     - top 636 x 232 um
+   * - P1 partition
+     - 555aa09
+     - detailed placement
+     - +43.9
+     - 0
+     - -6.5
+     - 0.099
+     - not routed
+     - 40,553 cells synthesized, 42,212 placed, 63.9%
+   * - P1 top
+     - 555aa09
+     - detailed placement
+     - +34.7
+     - 0
+     - -7.5
+     - 0.094
+     - not routed
+     - 42,058 cells synthesized, 56,904 placed, 652 x 244 um
+
+Records
+-------
+
+- Sizing at first synthesis (S1)
+- Spine height (P0 and P1)
+- Inner decoder extrinsic rule (model)

@@ -879,4 +879,7 @@ module zigzag_teq (
     .sts_turnaround (sts_turnaround[39:35])
   );
 
+  // no partition sees a protocol error at its ports
+  partition_protocol : assert property (@(posedge clk) disable iff (mid_rst_n !== 1'b1) (sts_event & 32'h88888888) == 32'd0);
+
 endmodule

@@ -480,6 +480,24 @@ For IR analysis each 256x128 takes 6 mW and each 256x64 3.5 mW.
 The outline is fixed at RTL freeze from the measured cell area, so that the
 partition's utilization (cells with taps, plus macros, over the core) is 63%.
 
+The first placement measured the outlines below. The partition's core is sized
+from its synthesized cell area for 63% at 1.6:1. The top's own logic came to
+about 42,000 cells instead of 25,000, mostly in the decoder lanes at the
+spine's centre, and a 40 um spine left 5 to 7% of the die over routing
+capacity there. The floorplan therefore keeps 40 um as the least spine height
+and grows it until the top's cells fill a quarter of the spine.
+
+========================== ==================== ==================
+Figure                     Planned              First placement
+========================== ==================== ==================
+partition outline          about 153 x 96 um    156.8 x 98.3 um
+partition utilization      63%                  63.9%
+spine height               about 40 um          47.5 um
+channels                   about 8 um           8.2 um
+top die                    about 636 x 232 um   651.9 x 244.1 um
+========================== ==================== ==================
+
+
 Constraints
 -----------
 

@@ -66,7 +66,7 @@ the review of the revised plan.
      - Double grant. Two codewords of one partition ready together with a level ``ext_req``: a second lane is granted during the first burst, and the partition has one port, so it either ignores the grant (the lane waits forever) or the bursts overlap.
      - serious
      - ``ext_req`` is one pulse per ready codeword, counted by the arbiter. Grants pair with requests in order, and grants to one partition are at least 12 cycles apart.
-     - Lengths run at a beat every cycle (codewords ready together), the RTL assertion on grant spacing, and the partition's protocol-error event.
+     - Lengths run at a beat every cycle (codewords ready together), and the top's RTL assertion that no partition reports a port protocol error, which an early or unmatched grant raises.
    * - C2
      - Length change on queued blocks. A new block length or pass enable reached the partitions within a few cycles and also hit blocks already waiting, which then returned the wrong number of decision beats.
      - serious
@@ -91,7 +91,7 @@ the review of the revised plan.
      - Extrinsics SRAM port. Four engines in pass one at once need 1.5 accesses a cycle of the single-ported extrinsics SRAM (writes plus burst reads). Mixed block lengths can bring them into step, and a block then takes about 656 cycles.
      - serious
      - An engine begins pass one of a two-pass block only while at most one other engine of its partition is in pass one of a two-pass block.
-     - RTL assertion that at most two engines of a partition are in pass one of two-pass blocks, in every run, and the workload throughput figure.
+     - With ``ENGINES`` at 2 the rule holds by construction (see the plan's section Sizing), so no admission logic or assertion is built. It must be added before ``ENGINES`` is raised. Workload throughput figure.
    * - N2
      - Abort scope and cost. The rule also named the blocks of the frame that had not begun, and repeated frame starts made 16 erased beats for every sample beat.
      - serious

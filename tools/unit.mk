@@ -1,0 +1,80 @@
+# Unit testbenches of the engine, the decoder lane, the partition and the
+# top, each on the simulator. A run passes on exit status 0 with its pass line.
+UNIT_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+UNIT_THREADS ?= 2
+UNIT_TIMEOUT ?= 300
+UNIT := build/unit
+
+ENGINE_VECTORS := $(sort $(wildcard tests/cases/unit/engine_*.vec))
+SISO_VECTORS := $(sort $(wildcard tests/cases/unit/siso_*.vec))
+PARTITION_TESTS := basic stream abort errors reset slow
+
+UNIT_LOGS := $(patsubst tests/cases/unit/%.vec,$(UNIT)/%.log,$(ENGINE_VECTORS) $(SISO_VECTORS)) \
+  $(patsubst tests/cases/unit/%.vec,$(UNIT)/%_stalls.log,$(ENGINE_VECTORS)) \
+  $(patsubst %,$(UNIT)/partition_%.log,$(PARTITION_TESTS)) $(UNIT)/top_smoke.log
+
+# $(call unit_run,bench,log,plusargs)
+unit_run = mkdir -p $(UNIT) && \
+  { timeout $(UNIT_TIMEOUT) poppy sim -f tb/unit/$(1)_tb.f --top $(1)_tb --seed 1 \
+  --threads $(UNIT_THREADS) $(3) > $(2) 2>&1; echo "exit $$?" >> $(2); }
+
+# $(call unit_passed,log,pass line)
+unit_passed = grep -q '^exit 0$$' $(1) && grep -q '$(2)' $(1)
+
+.PHONY: unit unit-fault FORCE
+
+unit: $(UNIT_LOGS)
+	@failed=0; \
+	for log in $(UNIT_LOGS); do \
+	  case $$log in \
+	    */engine_*) line='engine_tb: 1 passed, 0 failed' ;; \
+	    */siso_*) line='siso_tb: PASS' ;; \
+	    */partition_*) line='BENCH PASS' ;; \
+	    */top_smoke*) line='top_smoke_tb: PASS' ;; \
+	  esac; \
+	  if grep -q '^exit 0$$' $$log && grep -q "$$line" $$log; then \
+	    echo "pass  $$(basename $$log .log)"; \
+	  else \
+	    echo "FAIL  $$(basename $$log .log), see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit: $$failed of $(words $(UNIT_LOGS)) runs failed"; \
+	test $$failed -eq 0
+
+# Every run is made again on each call and writes its log whatever the
+# outcome, so that the summary above judges all of them and no stale log
+# stands in for a run.
+$(UNIT)/engine_%.log: tests/cases/unit/engine_%.vec FORCE
+	$(call unit_run,engine,$@,+vec=$<)
+
+# the same jobs under random store and output stalls, with one reset cut
+# into the first job
+ENGINE_STALLS := +seed=7 +grant=60 +ready=60 +block=25 +midreset=30
+
+$(UNIT)/engine_%_stalls.log: tests/cases/unit/engine_%.vec FORCE
+	$(call unit_run,engine,$@,+vec=$< $(ENGINE_STALLS))
+
+$(UNIT)/siso_%.log: tests/cases/unit/siso_%.vec FORCE
+	$(call unit_run,siso,$@,+vec=$<)
+
+$(UNIT)/partition_%.log: FORCE
+	$(call unit_run,partition,$@,+test=$*)
+
+$(UNIT)/top_smoke.log: FORCE
+	$(call unit_run,top_smoke,$@,)
+
+# One expected word changed in a copy of a decoder vector file must fail
+# the decoder lane bench, at that word.
+unit-fault: tests/faults/unit_expected_word.awk tests/cases/unit/siso_clean.vec
+	rm -rf $(UNIT)/fault && mkdir -p $(UNIT)/fault
+	awk -f tests/faults/unit_expected_word.awk tests/cases/unit/siso_clean.vec > $(UNIT)/fault/siso_clean.vec
+	@test "$$(diff tests/cases/unit/siso_clean.vec $(UNIT)/fault/siso_clean.vec | grep -c '^>')" = 1
+	$(call unit_run,siso,$(UNIT)/fault/siso_clean.log,+vec=$(UNIT)/fault/siso_clean.vec)
+	@grep -E 'got|siso_tb:|^exit' $(UNIT)/fault/siso_clean.log | head -4
+	@! { $(call unit_passed,$(UNIT)/fault/siso_clean.log,siso_tb: PASS); }
+	@grep -q 'codeword 0 word 0: got' $(UNIT)/fault/siso_clean.log
+	@echo "unit-fault: the changed word fails the decoder lane bench, as it must"
+
+.DEFAULT_GOAL := $(UNIT_DEFAULT_GOAL)

@@ -44,4 +44,18 @@ check-layout:
 check-floorplan-faults:
 	@tests/faults/run_layout_faults.sh
 
+# flat timing of both levels from the sign-off runs' netlists and parasitics
+FLAT_PART ?= build/signoff/teq_partition
+FLAT_TOP ?= build/signoff/zigzag_teq
+FLAT_OUT ?= build/flat
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT); status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=constraints/zigzag_teq.sdc \
+	    $(call layout,checks/flat_timing.tcl,$(FLAT_OUT)/$$mode.$$corner.log) || status=1; \
+	  grep -E '^(flat|port|pass|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no figures"; status=1; }; \
+	done; done; exit $$status
+
 endif

@@ -62,7 +62,10 @@
       "+test=reset",
       "+test=config",
       "+test=status",
-      "+test=lms"
+      "+test=lms",
+      "+test=coefficients",
+      "+test=adapter",
+      "+test=noisy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,6 +24,20 @@ LMS_PACE = (3, 4)
 LMS_LAGS = (2, 5, 8, 12, 20)
 LMS_MARGIN = 4
 LMS_ANY = 256
+COEFFICIENT_BLOCKS = 16
+NOISY_SIGMA = 0.48
+NOISY_FRAMES = 16
+ADAPTER_CWORDS = 4
+ADAPTER_STEP = 8
+ADAPTER_TRIES = 400
+ADAPTER_EXACT_TRIES = 4000
+ADAPTER_EXACT_ERRORS = (0, -1)
+ADAPTER_EXACT_ROUNDS = 2
+ADAPTER_EXACT_CHOICE = 4
+ADAPTER_ERROR_LIMIT = 4
+TURNAROUND_LIMIT = 20
+READ_GROUP = 8
+READ_GAP = 60
 IGNORED_MASK = ((1 << 128) - 1) & ~(0xF | (0x3F << 8) | (0xFFFF << 16))
 
 TAP = 0x10
@@ -49,6 +63,7 @@ class Stim:
         self.sent = {}
         self.shadow = {CTRL: 0x000D, FRAME_BLOCKS: 8}
         self.accept_from = 0
+        self.checks = []
 
     def comment(self, text):
         self.lines.append("# " + text)
@@ -98,9 +113,22 @@ class Stim:
             self.shadow[address] = value & link.FIELD_MASK[address]
         self.beat(2, data | (self.junk() if junk else 0))
 
-    def read(self, address, junk=False):
+    def read(self, address, junk=False, check=None):
+        """check replaces the model's value: ("N", low, high) a range,
+        ("U",) the previous reply from the address, ("A", accumulator, step)
+        the adapter tap after LMS_UPDATES reports of one sign pattern"""
         data = 2 | (address << 8)
         self.beat(2, data | (self.junk() if junk else 0))
+        if self.cycle - 1 >= self.accept_from:
+            self.checks.append(check)
+
+    def read_groups(self, reads):
+        """reads of (address, check) in groups that never find eight waiting,
+        assuming that a reply leaves within the gap when no block streams"""
+        for index, (address, check) in enumerate(reads):
+            if index and index % READ_GROUP == 0:
+                self.idle(READ_GAP)
+            self.read(address, check=check)
 
     def taps(self, taps, target):
         for k, tap in enumerate(taps):
@@ -151,15 +179,26 @@ def transmitted_beats(symbols, cwords):
     return beats
 
 
+def reply_line(address, value, check):
+    if check is None:
+        return "S %02x %s" % (address, "xxxx" if value is None else "%04x" % value)
+    if check[0] == "N":
+        return "N %02x %04x %04x" % (address, check[1], check[2])
+    if check[0] == "U":
+        return "U %02x" % address
+    return "A %02x %04x %d" % (address, check[1] & 0x3FFF, check[2])
+
+
 def expected_lines(model, stim, comments, allowance=None):
     lines = [HEADER] + ["# " + c for c in comments]
     counts = {"D": 0, "A": 0, "E": 0, "T": 0, "erased_beats": 0}
+    replies = 0
     for item in model.out:
         if item[0] == "X":
             lines.append("X")
         elif item[0] == "S":
-            value = "xxxx" if item[2] is None else "%04x" % item[2]
-            lines.append("S %02x %s" % (item[1], value))
+            lines.append(reply_line(item[1], item[2], stim.checks[replies]))
+            replies += 1
         else:
             b = item[1]
             if b.state not in ("complete", "aborted"):
@@ -611,9 +650,201 @@ def case_lms(out, rng):
     return model, counts
 
 
+def register_writes(taps, target):
+    writes = [(TAP + k, tap & 0xFF) for k, tap in enumerate(taps)]
+    writes.append((TARGET, target[0] & 0x3F))
+    writes += [(TARGET + 1 + m, g & 0x1F) for m, g in enumerate(target[1:])]
+    return writes
+
+
+def nonzero(rng, low, high):
+    value = int(rng.integers(low, high + 1))
+    return value if rng.integers(0, 2) else -value
+
+
+def partition_words(blocks, taps, target):
+    return [tuple(teq.run_block(b.beats, list(taps), list(target), b.cwords, b.pass2).dec_words) for b in blocks]
+
+
+def case_coefficients(out, rng):
+    channel, fitted_taps, fitted_target = operating(rng)
+    taps = [tap + nonzero(rng, 3, 10) for tap in fitted_taps]
+    target = [fitted_target[0] + nonzero(rng, 3, 8)] + [nonzero(rng, 5, 15) for _ in range(6)]
+    target[0] = max(-32, min(31, target[0]))
+    stim = Stim(rng, channel)
+    stim.comment("every tap and target register written away from its reset value and read")
+    stim.comment("back; each partition's decisions change when any one of them is left at")
+    stim.comment("reset (checked by the generator)")
+    stim.taps(taps, target)
+    stim.write(FRAME_BLOCKS, COEFFICIENT_BLOCKS)
+    stim.write(CTRL, 0x0005)
+    stim.idle(40)
+    stim.read_groups([(address, None) for address, _ in register_writes(taps, target)])
+    stim.idle(40)
+
+    stim.comment("one block of 2 codewords for every engine, then TURNAROUND_MAX")
+    stim.frame(2, COEFFICIENT_BLOCKS)
+    stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
+    stim.read(STATUS["TURNAROUND_MAX"], check=("N", 1, TURNAROUND_LIMIT))
+
+    stim.comment("a frame of 4-codeword blocks, whose codewords 2 and 3 must not move the")
+    stim.comment("uncontended worst turnaround")
+    stim.write(CTRL, 0x000D)
+    stim.write(FRAME_BLOCKS, 8)
+    stim.idle(2)
+    stim.frame(4, 8)
+    model = link.run(stim.events)
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    stim.read(STATUS["TURNAROUND_MAX"], check=("U",))
+    status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS", "CFG_ERRORS"))
+    stim.end(3000)
+
+    blocks = [b for b in model.blocks_all if b.state == "complete" and b.cwords == 2]
+    assert len(blocks) == COEFFICIENT_BLOCKS
+    reset = link.reset_registers()
+    written = partition_words(blocks, taps, target)
+    for address, _ in register_writes(taps, target):
+        regs = dict(reset)
+        regs.update(register_writes(taps, target))
+        regs[address] = reset[address]
+        changed = partition_words(blocks, link.taps_of(regs), link.target_of(regs))
+        for partition in range(link.PARTITIONS):
+            if all(changed[i] == written[i] for i, b in enumerate(blocks) if b.partition == partition):
+                raise Ambiguous("register %02x at reset leaves partition %d unchanged" % (address, partition))
+
+    comments = ["coefficients: taps %s target %s sigma %.2f" % (taps, target, OPERATING_SIGMA),
+                "TURNAROUND_MAX is read after blocks of 2 and of 4 codewords, with one",
+                "block at a time in each engine, so no codeword meets contention"]
+    return write_case(out, "coefficients", stim, comments)
+
+
+def report_error(r, target, n):
+    gain = (16,) + tuple(target)
+    return r.y[n] - sum(gain[k] * teq.LEVEL[r.dec1[n - k]] for k in range(8))
+
+
+def term_bits(r, target, n):
+    """bits of the error's terms G_k L(d_(n-k)), k = 1..7, in the widths of
+    their sums: (k, bit, value)"""
+    bits = []
+    for k in range(1, 8):
+        width = 8 if k == 1 else 7
+        value = (target[k - 1] * teq.LEVEL[r.dec1[n - k]]) & ((1 << width) - 1)
+        bits += [(k, b, (value >> b) & 1) for b in range(width)]
+    return bits
+
+
+def adapter_target(rng, wanted=None, covered=None):
+    """a target under which every report of a silent block is the same. With
+    wanted, among the first drawn whose report errors all equal it, the one
+    whose term bits of value (wanted + 1) add most to covered; else the one
+    with varied decisions whose errors are the smallest in size"""
+    silent = [0] * (4 * ADAPTER_CWORDS + 2)
+    best = None
+    hits = 0
+    for _ in range(ADAPTER_TRIES if wanted is None else ADAPTER_EXACT_TRIES):
+        target = [nonzero(rng, 1, 31)] + [nonzero(rng, 1, 15) for _ in range(6)]
+        r = teq.run_block(silent, [0] * 15, target, ADAPTER_CWORDS, 0)
+        errors = [report_error(r, target, 24 + 32 * m) for m in range(2 * ADAPTER_CWORDS)]
+        if len(set(r.reports)) != 1:
+            continue
+        if wanted is not None:
+            if set(errors) != {wanted}:
+                continue
+            exposed = set((k, b) for k, b, v in term_bits(r, target, 24) if v == wanted + 1)
+            gain = len(exposed - covered)
+            if best is None or gain > best[0]:
+                best = (gain, target, r.reports[0], exposed)
+            hits += 1
+            if hits == ADAPTER_EXACT_CHOICE:
+                break
+            continue
+        if len(set(r.decisions.values())) < 3:
+            continue
+        worst = max(abs(e) for e in errors)
+        if worst <= ADAPTER_ERROR_LIMIT and (best is None or worst < best[0]):
+            best = (worst, target, r.reports[0], set())
+    if best is None:
+        raise Ambiguous("no target gives report errors of one sign as wanted")
+    return best[1], best[2], best[3]
+
+
+def adapter_phase(stim, rng, wanted=None, covered=None):
+    cwords = ADAPTER_CWORDS
+    target, report, exposed = adapter_target(rng, wanted, covered)
+    taps = [nonzero(rng, 4, 48) for _ in range(15)]
+    sign_error = -1 if report >> 15 else 1
+    steps = [-ADAPTER_STEP * sign_error * (-1 if (report >> k) & 1 else 1) for k in range(15)]
+
+    stim.comment("taps %s target %s, report %04x, tap steps %s" % (taps, target, report, steps))
+    stim.taps(taps, target)
+    stim.write(LMS_STEP, ADAPTER_STEP)
+    stim.write(FRAME_BLOCKS, 8)
+    stim.write(CTRL, ((cwords - 1) << 2) | 2)
+    stim.idle(40)
+    for i in range(4 * cwords * 8 + 2):
+        stim.beat(1 if i == 0 else 0, 0)
+    stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
+
+    stim.comment("LMS_UPDATES lies between one report a partition and all of them, and")
+    stim.comment("each tap has moved by the step once for every applied report")
+    reads = [(STATUS["LMS_UPDATES"], ("N", link.PARTITIONS, 2 * cwords * link.PARTITIONS))]
+    reads += [(TAP + k, ("A", tap * 64, steps[k])) for k, tap in enumerate(taps)]
+    reads += [(TARGET + m, None) for m in range(7)]
+    stim.read_groups(reads)
+    return exposed
+
+
+def case_adapter(out, rng):
+    stim = Stim(rng, Channel(sigma=OPERATING_SIGMA))
+    stim.comment("silent samples, so that y is 0 whatever the taps and every report of")
+    stim.comment("every block is the same; LMS on with step %d, pass two off" % ADAPTER_STEP)
+    stim.comment("report errors of at most %d in size with varied decisions" % ADAPTER_ERROR_LIMIT)
+    adapter_phase(stim, rng)
+    covered = {wanted: set() for wanted in ADAPTER_EXACT_ERRORS}
+    for wanted in ADAPTER_EXACT_ERRORS * ADAPTER_EXACT_ROUNDS:
+        stim.idle(40)
+        stim.reset(8)
+        stim.idle(link.IGNORED_AFTER_RESET + 4)
+        stim.comment("after a reset, report errors of exactly %d" % wanted)
+        covered[wanted] |= adapter_phase(stim, rng, wanted, covered[wanted])
+    stim.end(3000)
+    comments = ["adapter: errors near zero, so that every term of the error decides its",
+                "sign, first of at most %d in size, then exactly 0, where a term bit"
+                % ADAPTER_ERROR_LIMIT,
+                "that rises turns the sign, and exactly -1, where one that falls does;",
+                "the targets of those phases are chosen to give as many term bits as",
+                "possible each value: %d of 0 and %d of 1 out of 50"
+                % (len(covered[0]), len(covered[-1]))]
+    return write_case(out, "adapter", stim, comments)
+
+
+def case_noisy(out, rng):
+    channel = Channel(sigma=NOISY_SIGMA)
+    taps, target, _ = fit(Channel(sigma=NOISY_SIGMA), rng, 40000)
+    stim = Stim(rng, channel)
+    stim.comment("fitted taps and target, then %d frames of 8 blocks of 4 codewords at the" % NOISY_FRAMES)
+    stim.comment("workload feed")
+    stim.taps(taps, target)
+    stim.idle(40)
+    stim.pace = WORKLOAD_PACE
+    for _ in range(NOISY_FRAMES):
+        stim.frame(4, 8)
+    stim.pace = None
+    model = link.run(stim.events)
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS"))
+    stim.end(4000)
+    comments = ["noisy: the workload at sigma %.2f, where many symbols are marginal, so that" % NOISY_SIGMA,
+                "the reliabilities of pass one decide more of the decisions of pass two",
+                "taps %s target %s" % (taps, target)]
+    return write_case(out, "noisy", stim, comments)
+
+
 CASES = [("workload", case_workload), ("lengths", case_lengths), ("seams", case_seams),
          ("reset", case_reset), ("config", case_config), ("status", case_status),
-         ("lms", case_lms)]
+         ("lms", case_lms), ("coefficients", case_coefficients), ("adapter", case_adapter),
+         ("noisy", case_noisy)]
 
 
 def main(out, seed, only=None):

@@ -351,7 +351,10 @@ Turnaround
 
 Turnaround runs from the cycle of the last extrinsic beat on the partition's
 ``ext_valid`` to the write of the codeword's last prior word. The
-requirement is at most 20 cycles without contention, and the plan gives 19.
+requirement is at most 20 cycles without contention. The table counts 19
+edges from the edge that launches the last beat, which is 18 cycles when
+counted, as the interface document does, from the cycle in which that beat
+is on the partition's port. The design measures 18.
 
 ====== ========================================================================
 Edge   Event

@@ -10,10 +10,20 @@ ENGINES ?= 2
 PART_SDC := constraints/teq_partition.sdc
 TOP_SDC := constraints/zigzag_teq.sdc
 
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# The fakerams have no layout and stay empty cells in the GDS.
+PLATFORM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 PART_DENSITY ?= 0.70
 TOP_DENSITY ?= 0.60
 
-.PHONY: all synth partition views top pictures clean FORCE
+.PHONY: all synth partition views top pictures partition-final top-final clean FORCE
 .DELETE_ON_ERROR:
 all: top views pictures
 synth: $(PART)/synth.v $(TOP)/synth.v
@@ -21,6 +31,8 @@ partition: $(PART)/6_placed.odb
 views: $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib $(PART)/teq_partition_typical.lib \
   $(PART)/teq_partition_fast.lib
 top: $(TOP)/6_placed.odb
+partition-final: $(PART)/final.gds views
+top-final: $(TOP)/final.gds
 pictures: $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png
 
 # A stage runs again when the stamp of its inputs changes. The stamp holds
@@ -47,7 +59,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # partition layout
 PART_ENV = SDC=$(PART_SDC) NETLIST=$(PART)/synth.v REPORTS=$(PART)/reports \
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SIGNOFF_MODE=func
-PART_COMMON := flow/setup.tcl $(PART_SDC)
+PART_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(PART_SDC)
 
 $(eval $(call stamp,$(PART)/1_floorplan.stamp,$(PART)/synth.v flow/floorplan_partition.tcl $(PART_COMMON),$(PART_ENV)))
 $(PART)/1_floorplan.odb: $(PART)/1_floorplan.stamp
@@ -74,39 +86,68 @@ $(eval $(call stamp,$(PART)/6_placed.stamp,$(PART)/5_repair.odb flow/detail_plac
 $(PART)/6_placed.odb: $(PART)/6_placed.stamp
 	$(PART_ENV) DB_IN=$(PART)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(PART)/6_placed.log)
 
-# Views for the top: the LEF of the placed partition, and one Liberty view
+# partition clock tree, routing and fill, timed at the slow and fast
+# corners. The hold margin leaves room for the 4 to 6 ps that flat timing
+# across the levels loses inside a block.
+PART_ROUTE_ENV = $(PART_ENV) CORNERS='SS FF' HOLD_MARGIN=10 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=0
+PART_ROUTE_COMMON := $(PART_COMMON) flow/reports.tcl $(LAYOUT_HOOKS)
+
+$(eval $(call stamp,$(PART)/7_cts.stamp,$(PART)/6_placed.odb flow/clock_partition.tcl $(PART_ROUTE_COMMON),$(PART_ROUTE_ENV)))
+$(PART)/7_cts.odb: $(PART)/7_cts.stamp
+	$(PART_ROUTE_ENV) DB_IN=$(PART)/6_placed.odb DB_OUT=$@ $(call layout,flow/clock_partition.tcl,$(PART)/7_cts.log)
+
+$(eval $(call stamp,$(PART)/8_groute.stamp,$(PART)/7_cts.odb flow/global_route.tcl $(PART_ROUTE_COMMON),$(PART_ROUTE_ENV)))
+$(PART)/8_groute.odb: $(PART)/8_groute.stamp
+	$(PART_ROUTE_ENV) DB_IN=$(PART)/7_cts.odb DB_OUT=$@ $(call layout,flow/global_route.tcl,$(PART)/8_groute.log)
+
+$(eval $(call stamp,$(PART)/9_route.stamp,$(PART)/8_groute.odb flow/detail_route.tcl $(PART_ROUTE_COMMON),$(PART_ROUTE_ENV)))
+$(PART)/9_route.odb: $(PART)/9_route.stamp
+	$(PART_ROUTE_ENV) DB_IN=$(PART)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route.tcl,$(PART)/9_route.log)
+
+$(eval $(call stamp,$(PART)/final.stamp,$(PART)/9_route.odb flow/final.tcl $(PART_ROUTE_COMMON),$(PART_ROUTE_ENV)))
+$(PART)/final.odb: $(PART)/final.stamp
+	$(PART_ROUTE_ENV) DB_IN=$(PART)/9_route.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(PART)/final.log)
+$(PART)/final.def $(PART)/final.v: $(PART)/final.odb
+
+PART_LEFS := $(PLATFORM_LEFS)
+PART_GDS := $(PLATFORM_GDS)
+$(eval $(call stamp,$(PART)/gds.stamp,$(PART)/final.def $(PART_GDS),gds))
+$(PART)/final.gds: $(PART)/gds.stamp
+	$(call stream,$(PART)/final.def,teq_partition,$(PART_LEFS),$(PART_GDS),$@,$(PART)/gds.log)
+
+# Views for the top: the LEF of the routed partition, and one Liberty view
 # a corner (slow, typical, fast), each from its own session and from the
 # constraints without their driving cells.
 $(eval $(call stamp,$(PART)/views_sdc.stamp,$(PART_SDC),views))
 $(PART)/views.sdc: $(PART)/views_sdc.stamp
 	grep -v set_driving_cell $(PART_SDC) > $@
 
-VIEW_INPUTS := $(PART)/6_placed.odb $(PART)/views.sdc flow/views.tcl flow/setup.tcl
+VIEW_INPUTS := $(PART)/final.odb $(PART)/views.sdc flow/views.tcl flow/setup.tcl $(LAYOUT_HOOKS)
 $(eval $(call stamp,$(PART)/lef.stamp,$(VIEW_INPUTS),lef))
 $(PART)/teq_partition.lef: $(PART)/lef.stamp
-	DB_IN=$(PART)/6_placed.odb VIEW=lef OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
+	DB_IN=$(PART)/final.odb VIEW=lef OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
 	  $(call layout,flow/views.tcl,$(PART)/view_lef.log)
 
 $(eval $(call stamp,$(PART)/slow.stamp,$(VIEW_INPUTS),slow SS))
 $(PART)/teq_partition_slow.lib: $(PART)/slow.stamp
-	DB_IN=$(PART)/6_placed.odb VIEW=liberty CORNER=SS OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
+	DB_IN=$(PART)/final.odb VIEW=liberty CORNER=SS OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
 	  $(call layout,flow/views.tcl,$(PART)/view_slow.log)
 
 $(eval $(call stamp,$(PART)/typical.stamp,$(VIEW_INPUTS),typical TT))
 $(PART)/teq_partition_typical.lib: $(PART)/typical.stamp
-	DB_IN=$(PART)/6_placed.odb VIEW=liberty CORNER=TT OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
+	DB_IN=$(PART)/final.odb VIEW=liberty CORNER=TT OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
 	  $(call layout,flow/views.tcl,$(PART)/view_typical.log)
 
 $(eval $(call stamp,$(PART)/fast.stamp,$(VIEW_INPUTS),fast FF))
 $(PART)/teq_partition_fast.lib: $(PART)/fast.stamp
-	DB_IN=$(PART)/6_placed.odb VIEW=liberty CORNER=FF OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
+	DB_IN=$(PART)/final.odb VIEW=liberty CORNER=FF OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
 	  $(call layout,flow/views.tcl,$(PART)/view_fast.log)
 
 # top layout, with the partitions as macros
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
-  PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_LIB=$(PART)/teq_partition_slow.lib \
+  PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func
-TOP_COMMON := flow/setup.tcl $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
+TOP_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
 
 $(eval $(call stamp,$(TOP)/1_floorplan.stamp,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_COMMON),$(TOP_ENV)))
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.stamp
@@ -133,6 +174,33 @@ $(eval $(call stamp,$(TOP)/6_placed.stamp,$(TOP)/5_repair.odb flow/detail_place.
 $(TOP)/6_placed.odb: $(TOP)/6_placed.stamp
 	$(TOP_ENV) DB_IN=$(TOP)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(TOP)/6_placed.log)
 
+# top clock tree on the planned trunk, routing and fill
+TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1
+TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib flow/reports.tcl $(LAYOUT_HOOKS)
+
+$(eval $(call stamp,$(TOP)/7_cts.stamp,$(TOP)/6_placed.odb flow/clock_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(TOP)/7_cts.odb: $(TOP)/7_cts.stamp
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/6_placed.odb DB_OUT=$@ $(call layout,flow/clock_top.tcl,$(TOP)/7_cts.log)
+
+$(eval $(call stamp,$(TOP)/8_groute.stamp,$(TOP)/7_cts.odb flow/global_route.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(TOP)/8_groute.odb: $(TOP)/8_groute.stamp
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/7_cts.odb DB_OUT=$@ $(call layout,flow/global_route.tcl,$(TOP)/8_groute.log)
+
+$(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(TOP)/9_route.odb: $(TOP)/9_route.stamp
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route.tcl,$(TOP)/9_route.log)
+
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_route.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(TOP)/final.log)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+TOP_LEFS := $(PLATFORM_LEFS) $(PART)/teq_partition.lef
+TOP_GDS := $(PLATFORM_GDS) $(PART)/final.gds
+$(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final.def $(TOP_GDS),gds))
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call stream,$(TOP)/final.def,zigzag_teq,$(TOP_LEFS),$(TOP_GDS),$@,$(TOP)/gds.log)
+
 # pictures of the placed levels, drawn by OpenROAD from the DEF
 $(eval $(call stamp,$(PART)/picture.stamp,$(PART)/6_placed.def flow/picture.tcl,picture))
 $(BUILD)/teq_partition.png: $(PART)/picture.stamp
@@ -147,11 +215,27 @@ $(BUILD)/zigzag_teq.png: $(TOP)/picture.stamp
 $(PART)/6_placed.def: $(PART)/6_placed.odb
 $(TOP)/6_placed.def: $(TOP)/6_placed.odb
 
-PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-
 clean:
 	rm -rf $(PART) $(TOP) $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png
+
+# own checks, equivalence and unit benches
+include checks/checks.mk
+include tools/own_checks.mk
+include tools/equivalence.mk
+include tools/unit.mk
+
+# every level from a clean build to GDS, then the sign-off command at each
+# level, partition first, and the project's own checks
+.PHONY: signoff test
+signoff: partition-final top-final
+	@status=0; \
+	signoff run signoff/teq_partition.toml || status=1; \
+	signoff run signoff/zigzag_teq.toml || status=1; \
+	for check in flat-timing check-floorplan fourstate scanshift equivalence unit; do \
+	  $(MAKE) -s $$check || status=1; \
+	done; \
+	exit $$status
+
+# the checks of a landing
+test:
+	tests/check.sh

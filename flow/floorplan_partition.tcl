@@ -82,9 +82,15 @@ foreach inst [instances_of fakeram_256x64] {
   }
 }
 set ram_width 16.72
+set ram_height 42.0
+
+# The upper SRAM's lowest pins sit 0.048 um above its edge, so the pair
+# keeps a gap of 1.2 um, or wires to them break spacing to the lower one.
+set ram_gap 1.2
+set ram_top [expr {2 * $ram_height + $ram_gap}]
 place_macro -macro_name [$samples getName] -location {0 0} -orientation MY -exact
 place_macro -macro_name [$priors getName] -location [list [expr {$width - $ram_width}] 0] -orientation R0 -exact
-place_macro -macro_name [$extrinsics getName] -location [list [expr {$width - $ram_width}] 42.0] -orientation R0 -exact
+place_macro -macro_name [$extrinsics getName] -location [list [expr {$width - $ram_width}] [expr {$ram_height + $ram_gap}]] -orientation R0 -exact
 foreach inst [list $samples $priors $extrinsics] {
   $inst setPlacementStatus FIRM
 }
@@ -97,8 +103,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 set band 2.16
 set west [expr {$ram_width + $halo + 0.54}]
 set east [expr {$width - $ram_width - $halo - 0.54}]
-create_blockage -region [list $west 0 [expr {$west + $band}] 84.0] -max_density 40
-create_blockage -region [list [expr {$east - $band}] 0 $east 84.0] -max_density 40
+create_blockage -region [list $west 0 [expr {$west + $band}] $ram_top] -max_density 40
+create_blockage -region [list [expr {$east - $band}] 0 $east $ram_top] -max_density 40
 
 # pins on the north edge, west to east by interface
 set order {

@@ -39,6 +39,13 @@ set scan_growth [expr {([[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] - [[$db f
   * [[$db findMaster SDFHx1_ASAP7_75t_L] getHeight] / double($dbu * $dbu)}]
 set cell_area [expr {$cell_area + $flops * $scan_growth}]
 set spine [expr {max(39.96, 0.54 * ceil($cell_area / ($die_width * 0.25) / 0.54))}]
+
+# The upper row is mirrored, so its pins start at the spine's upper edge.
+# That edge must lie on the M4 track grid, as the lower row's pin edge
+# does, or the router finds no way into the short M3 pins there.
+while {[um [expr {$height + $spine}]] % [um 0.048]} {
+  set spine [expr {$spine + 0.54}]
+}
 puts [format "spine %.2f um for %.0f um2 of top cells" $spine $cell_area]
 set die_height [expr {2 * $height + $spine}]
 set spine_low $height

@@ -1,19 +1,50 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
-# slow corner views, LVT first
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Liberty views, LVT first: the slow corner alone (or CORNER), or each of
+# CORNERS in a session that repairs several
+set names {SS slow TT typical FF fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+} else {
+  set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {[info exists ::env(PARTITION_LIB)]} {
-  read_liberty $::env(PARTITION_LIB)
+set corner [lindex $corners 0]
+foreach view_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${view_corner}_nldm_220122.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${view_corner}_nldm_220123.lib
+  }
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    read_liberty {*}$scene $::env(PARTITION_VIEWS)_[dict get $names $view_corner].lib
+  }
+}
+
+# Steps that only some layout tools offer come from the tool's hook file.
+# Without one the tree is built plainly, extraction goes through SPEF and
+# the other steps are left out.
+proc build_clock_tree {max_skew max_slew} {
+  clock_tree_synthesis -apply_ndr half
+}
+proc layout_settings {} {}
+proc even_clock_tree {max_skew} {}
+proc repair_routed {hold_margin rules} {}
+proc check_routes {reports} {}
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+  set spef [file join $::env(REPORTS) extracted.spef]
+  write_spef $spef
+  read_spef $spef
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
 }
 
 proc read_physical {} {
@@ -50,4 +81,5 @@ proc read_constraints {} {
   }
 
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG* *DFF*_SL}
+  layout_settings
 }

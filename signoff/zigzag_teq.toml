@@ -1,8 +1,60 @@
 include = "signoff/zigzag_teq.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/zigzag_teq/synth.v"
+def = "build/flow/zigzag_teq/final.def"
+gds = "build/flow/zigzag_teq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zigzag_teq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zigzag_teq.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[macro]]
+name = "teq_partition"
+lef = "build/flow/teq_partition/teq_partition.lef"
+gds = "build/flow/teq_partition/final.gds"
+lib = { slow = "build/flow/teq_partition/teq_partition_slow.lib", typical = "build/flow/teq_partition/teq_partition_typical.lib", fast = "build/flow/teq_partition/teq_partition_fast.lib" }
+
+# the links keep their absolute delays in shift
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+against = "mean"
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.445]
+load_ff = 10.0
+against = "mean"
+
+# lane PLL clock, and the asynchronous reset bounded by set_max_delay
+[[timing.port]]
+name = ["clk", "rst_n"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# tester ports
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 10.0]
+load_ff = 10.0
+against = "mean"

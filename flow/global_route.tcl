@@ -1,0 +1,32 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reports.tcl
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_constraints
+
+file mkdir $::env(REPORTS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
+
+# Repair on the routes, then route what repair moved. At the top the tree
+# is evened out first, since routed clock nets come out slower than their
+# estimates where the spine is crowded.
+estimate_parasitics -global_routing
+if {$::env(CLOCK_REPAIR)} {
+  even_clock_tree $::env(CLOCK_SKEW)
+}
+repair_design
+repair_timing -setup -setup_margin 0 -skip_vt_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+
+# ASAP7's LEF has no antenna rules, so this only confirms that none apply
+repair_antennas -ratio_margin 30
+check_antennas -report_file $::env(REPORTS)/groute_antennas.rpt
+
+estimate_parasitics -global_routing
+stage_reports groute
+
+write_db $::env(DB_OUT)

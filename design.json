@@ -72,7 +72,8 @@
   "model": "model/link.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "teq_partition"
   ],
   "platform": "asap7",
   "flow": null,

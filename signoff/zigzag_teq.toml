@@ -32,14 +32,12 @@ name = ["smp_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = ["dec_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.445]
 load_ff = 10.0
-against = "mean"
 
 # lane PLL clock, and the asynchronous reset bounded by set_max_delay
 [[timing.port]]
@@ -51,10 +49,8 @@ driver = "BUFx4_ASAP7_75t_L"
 name = ["scan_en", "scan_in*"]
 input_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0.0, 10.0]
 load_ff = 10.0
-against = "mean"

@@ -56,6 +56,33 @@ repaired.
      - 0.094
      - not routed
      - 42,058 cells synthesized, 56,904 placed, 652 x 244 um
+   * - R1 partition
+     - 9b53c25
+     - GDS, sign-off groups slack, electrical, clocks, routing, placement
+     - +16.5
+     - 0
+     - +11.0
+     - 0 at global route
+     - 0
+     - 47,580 cells placed, 4,248 hold buffers
+   * - R1 top
+     - 9b53c25
+     - GDS, sign-off groups slack, electrical, clocks, routing, placement
+     - +6.7
+     - 0
+     - +10.1
+     - 1,259 tracks at global route, spine centre on M4
+     - 0
+     - 67,088 cells placed, 11,546 hold buffers, 652 x 245 um
+   * - F1
+     - 9b53c25
+     - flat timing of both levels, routed
+     - +5.5
+     - 0
+     - +4.3 (FF)
+     -
+     -
+     - every instance's port slack positive (budget record)
 
 Records
 -------
@@ -63,3 +90,4 @@ Records
 - Sizing at first synthesis (S1)
 - Spine height (P0 and P1)
 - Inner decoder extrinsic rule (model)
+- Clock trees and routing (R1)

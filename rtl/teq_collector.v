@@ -128,7 +128,17 @@ module teq_collector (
       tail_last <= fate_last;
   end
 
-  order_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enqueue && !from_queue && order_count == ORDER_DEPTH));
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  order_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(enqueue && !from_queue && order_count == ORDER_DEPTH));
 
   // fetch: erased blocks of the head run first, then its delivered block
   // when the block's words fit. Columns 0 and 1 see the take and return
@@ -205,22 +215,28 @@ module teq_collector (
       desc[desc_write] <= fetch_erased ? {1'b1, head_run_last} : {1'b0, head_cwords, 2'b11};
   end
 
-  // decision words, one gated register per entry
-  reg [63:0] fifo [0:DEPTH-1];
-  reg [3:0]  fifo_write;
-  reg [3:0]  fifo_read;
+  // decision words, one gated register per entry. They are kept out of an
+  // array because a memory written on a clock per entry cannot be mapped.
+  wire [64*DEPTH-1:0] fifo_words;
+  reg  [3:0]          fifo_write;
+  reg  [3:0]          fifo_read;
 
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
-      wire entry_clk;
+      wire       entry_clk;
+      reg [63:0] entry_word;
+
       teq_clock_gate u_gate (
         .clk     (clk),
         .enable  (word_valid && fifo_write == e),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
+
       always @(posedge entry_clk)
-        fifo[e] <= word_data;
+        entry_word <= word_data;
+
+      assign fifo_words[64*e +: 64] = entry_word;
     end
   endgenerate
 
@@ -284,7 +300,7 @@ module teq_collector (
   wire        last = use_beat == beat_last;
   assign      word_pop = sending && !use_erase && (upper || last);
 
-  wire [63:0] head_word = fifo[fifo_read];
+  wire [63:0] head_word = fifo_words[64*fifo_read +: 64];
 
   always @(posedge clk) begin
     if (!rst_n) begin

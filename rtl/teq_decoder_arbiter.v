@@ -93,13 +93,23 @@ module teq_decoder_arbiter (
       lane_part <= pick;
   end
 
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // a lane that finishes a burst while a codeword is grantable is granted
   // in that cycle or the next
   genvar l;
 
   generate
     for (l = 0; l < 3; l = l + 1) begin : g_check
-      lane_gap : assert property (@(posedge clk) disable iff (!rst_n) (lane_since[l] == 4'd11 && pick_any && !lane_now[l]) |=> (lane_now[l] || !pick_any));
+      lane_gap : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (lane_since[l] == 4'd11 && pick_any && !lane_now[l]) |=> (lane_now[l] || !pick_any));
     end
   endgenerate
 

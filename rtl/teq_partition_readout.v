@@ -195,8 +195,18 @@ module teq_partition_readout #(
     dcs_data <= send_word;
   end
 
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // a copy never lands on a word that is still to be sent
-  buffer_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (land_valid && send_busy) |-> (land_word < send_count) || (land_word > send_last));
 
 endmodule

@@ -217,11 +217,21 @@ module teq_partition_slots #(
     end
   endgenerate
 
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // a beat never lands in a slot that holds a waiting or running block
   wire [1:0] write_slot = start_accept ? start_slot : rx_slot;
   wire [1:0] write_slot_state = state_all[{rx_engine, write_slot, 1'b0} +: 2];
 
-  slot_not_in_use : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_not_in_use : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_valid |-> (write_slot_state != READY) && (write_slot_state != BUSY));
 
 endmodule

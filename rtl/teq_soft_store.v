@@ -467,7 +467,17 @@ module teq_soft_store #(
 
   wire [3:0] pending_all = {{(4 - ENGINES){1'b0}}, decision_pending};
 
-  decision_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n)
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  decision_not_overwritten : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decision_write |-> !pending_all[stage_addr[7:6]]);
 
 endmodule

@@ -53,7 +53,17 @@ module teq_top_lookup (
     end
   endgenerate
 
-  one_ready : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(test_ready));
-  one_decoding : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(decoding));
+  // checks wait for the first reset, because state before it is random.
+  // The flag is cleared by its initial value and read by the checks alone,
+  // so synthesis removes it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  one_ready : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(test_ready));
+  one_decoding : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(decoding));
 
 endmodule

@@ -879,7 +879,16 @@ module zigzag_teq (
     .sts_turnaround (sts_turnaround[39:35])
   );
 
+  // the check waits until every partition has seen its own reset, because
+  // state before it is random. The flags are cleared by their initial value
+  // and read by the check alone, so synthesis removes them.
+  reg [7:0] part_reset_seen = 8'd0;
+
+  always @(posedge clk) begin
+    part_reset_seen <= part_reset_seen | ~part_rst_n;
+  end
+
   // no partition sees a protocol error at its ports
-  partition_protocol : assert property (@(posedge clk) disable iff (mid_rst_n !== 1'b1) (sts_event & 32'h88888888) == 32'd0);
+  partition_protocol : assert property (@(posedge clk) disable iff (mid_rst_n !== 1'b1 || part_reset_seen != 8'hff) (sts_event & 32'h88888888) == 32'd0);
 
 endmodule

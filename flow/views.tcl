@@ -2,23 +2,76 @@ source [file dirname [info script]]/setup.tcl
 read_db $::env(DB_IN)
 
 # The abstract blocks every layer over the whole die, pins included, so
-# the top's router shorts each pin that it reaches. The obstruction is cut
-# back around each pin on its own layer, as far as the pin reaches into
-# the die and a spacing beyond it.
-proc open_pins {file margin} {
+# the top's router shorts each pin that it reaches. Each obstruction is
+# cut back around the pins of its layer. A signal pin's window runs from
+# just below the pin to the die edge, a margin wider on each side, so the
+# top reaches it from the spine and nowhere else. A supply pin's window is
+# the pin itself, for the top's vias onto the straps.
+proc pin_windows {margin} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set top [expr {[[$block getDieArea] yMax] / double($dbu)}]
   set windows [dict create]
   foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        dict lappend windows [[$box getTechLayer] getName] [list \
-          [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
-          [expr {[$box xMax] / double($dbu) + $margin}]]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        if {!$supply} {
+          set x0 [expr {$x0 - $margin}]
+          set y0 [expr {$y0 - $margin}]
+          set x1 [expr {$x1 + $margin}]
+          set y1 [expr {$top + $margin}]
+        }
+        dict lappend windows [[$box getTechLayer] getName] [list $x0 $y0 $x1 $y1]
       }
     }
   }
+  return $windows
+}
 
+# one rectangle less its windows, as rectangles in horizontal bands
+proc cut_windows {rect windows} {
+  lassign $rect x0 y0 x1 y1
+  set inside {}
+  set edges [list $y0 $y1]
+  foreach window $windows {
+    lassign $window left bottom right top
+    if {$right <= $x0 || $left >= $x1 || $top <= $y0 || $bottom >= $y1} {
+      continue
+    }
+    lappend inside $window
+    lappend edges [expr {max($bottom, $y0)}] [expr {min($top, $y1)}]
+  }
+  set edges [lsort -real -unique $edges]
+  set inside [lsort -real -index 0 $inside]
+  set pieces {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set low [lindex $edges $i]
+    set high [lindex $edges [expr {$i + 1}]]
+    set x $x0
+    foreach window $inside {
+      lassign $window left bottom right top
+      if {$bottom > $low || $top < $high} {
+        continue
+      }
+      if {$left > $x} {
+        lappend pieces [list $x $low [expr {min($left, $x1)}] $high]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $x1} {
+      lappend pieces [list $x $low $x1 $high]
+    }
+  }
+  return $pieces
+}
+
+proc open_pins {file margin} {
+  set windows [pin_windows $margin]
   set in [open $file]
   set lines [split [read $in] \n]
   close $in
@@ -38,21 +91,8 @@ proc open_pins {file margin} {
       lappend out $line
       continue
     }
-    # pins sit on the north edge: full width up to the lowest window,
-    # then the gaps between windows up to the top
-    set spans [lsort -real -index 0 [dict get $windows $layer]]
-    set low [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 1 }]]
-    lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 $low]
-    set x $x0
-    foreach span $spans {
-      lassign $span left bottom right
-      if {$left > $x} {
-        lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $low $left $y1]
-      }
-      set x [expr {max($x, $right)}]
-    }
-    if {$x < $x1} {
-      lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" $x $low $x1 $y1]
+    foreach piece [cut_windows [list $x0 $y0 $x1 $y1] [dict get $windows $layer]] {
+      lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
     }
   }
   set file_out [open $file w]

@@ -45,9 +45,20 @@ Placement at the chip
 The subsystem is a strip of 651.9 x 244.1 um. The sample link enters on the
 left edge at the spine's height and the decision link leaves on the right
 edge. ``clk`` enters at the lower-left corner, beside the front end. Signals
-route on M1 to M7. M8 and M9 carry the supply straps, to which the chip's
-grid connects. The partitions' own supply pins are on M6 and are joined by
-the top's M7 straps.
+route on M1 to M7. M8 and M9 carry the supply straps, at a 10.8 um pitch for
+each rail. The partitions' own supply pins are on M6 and are joined by the
+top's M7 straps.
+
+Supply
+------
+
+The static drop figures assume the chip's bump array over the subsystem:
+columns every 21.6 um, VSS and VDD in turn, and rows every 40 um, so that
+each rail has a bump every 43.2 um along x and 40 um along y. Each bump lands
+on one M9 strap of its rail over 16 um. The sign-off command feeds each bump
+at three points along that strap (``signoff/zigzag_teq.bumps.toml``, written
+by ``signoff/bumps.py``). A sparser array raises the top's drop, which is
+held to 2% and adds to the partition's 1%.
 
 Clock and reset
 ---------------

@@ -14,6 +14,23 @@ sdc = ["constraints/teq_partition.sdc"]
 name = "shift"
 sdc = ["constraints/teq_partition.sdc"]
 
+# scan is stitched after placement; functional mode holds it off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by location after placement, with lockup latches where a chain changes clock branch"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while the clock is low, between chain segments on different clock branches"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the configuration bus is 16 bits wide at every partition, and the partition's own registers take at most the low 8 bits"
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -1,4 +1,4 @@
-include = "signoff/zigzag_teq.limits.toml"
+include = ["signoff/zigzag_teq.limits.toml", "signoff/zigzag_teq.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -13,6 +13,21 @@ sdc = ["constraints/zigzag_teq.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zigzag_teq.sdc"]
+
+# scan is stitched after placement; functional mode holds it off
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+stage = "layout"
+reason = "chains are stitched by location after placement, with lockup latches where a chain changes clock branch"
+
+# the raw reset reaches only the two-stage synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset input, synchronised before any other use"
 
 [[macro]]
 name = "fakeram_256x128"

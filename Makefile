@@ -231,7 +231,7 @@ signoff: partition-final top-final
 	@status=0; \
 	signoff run signoff/teq_partition.toml || status=1; \
 	signoff run signoff/zigzag_teq.toml || status=1; \
-	for check in flat-timing check-floorplan fourstate scanshift equivalence unit; do \
+	for check in flat-timing clock-tree ir-sum check-floorplan fourstate scanshift equivalence unit; do \
 	  $(MAKE) -s $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,10 +1,10 @@
 ifndef checks_included
 checks_included := 1
 
-# The utilization target is held only with OUTLINE_FROZEN=1, which is set
-# from RTL freeze on, because until then the outline follows the cell area.
+# The utilization target is held once the outline is frozen, which it is
+# from RTL freeze on. OUTLINE_FROZEN=0 reports it without holding it.
 CHECKS ?= build/checks
-OUTLINE_FROZEN ?= 0
+OUTLINE_FROZEN ?= 1
 CHECK_FLOW ?= flow
 PART_LAYERS ?= $(filter SIGNAL_LAYERS=% CLOCK_LAYERS=%,$(PART_ENV))
 TOP_LAYERS ?= $(filter SIGNAL_LAYERS=% CLOCK_LAYERS=%,$(TOP_ENV))
@@ -57,5 +57,42 @@ flat-timing:
 	    $(call layout,checks/flat_timing.tcl,$(FLAT_OUT)/$$mode.$$corner.log) || status=1; \
 	  grep -E '^(flat|port|pass|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no figures"; status=1; }; \
 	done; done; exit $$status
+
+# clock insertion and skew through both levels, from the same runs
+CLOCK_TREE_PART ?= $(FLAT_PART)
+CLOCK_TREE_TOP ?= $(FLAT_TOP)
+CLOCK_TREE_SDC ?= constraints/zigzag_teq.sdc
+CLOCK_TREE_CORNERS ?= SS TT FF
+CLOCK_TREE_OUT ?= build/clock_tree
+
+.PHONY: clock-tree clock-tree-faults
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_OUT); status=0; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  start=$$(date +%s); \
+	  CORNER=$$corner PART_DIR=$(CLOCK_TREE_PART) TOP_DIR=$(CLOCK_TREE_TOP) TOP_SDC=$(CLOCK_TREE_SDC) \
+	    $(call layout,checks/clock_tree.tcl,$(CLOCK_TREE_OUT)/$$corner.log); code=$$?; \
+	  grep -E '^(sinks|unclocked|clock tree|pass|FAIL) ' $(CLOCK_TREE_OUT)/$$corner.log; \
+	  echo "clock tree $$corner took $$(( $$(date +%s) - start )) s"; \
+	  if [ $$code -ne 0 ] || ! grep -q "^pass clock tree $$corner$$" $(CLOCK_TREE_OUT)/$$corner.log; then \
+	    status=1; grep -q '^FAIL ' $(CLOCK_TREE_OUT)/$$corner.log || \
+	      echo "FAIL clock tree $$corner: exit status $$code, log $(CLOCK_TREE_OUT)/$$corner.log"; \
+	  fi; \
+	done; exit $$status
+
+clock-tree-faults:
+	@CLOCK_TREE_PART=$(CLOCK_TREE_PART) CLOCK_TREE_FAULTS=$(CLOCK_TREE_OUT)/faults tests/faults/clock_tree_faults.sh
+
+# static IR drop of both levels added rail by rail
+IR_PART ?= $(FLAT_PART)/report.json
+IR_TOP ?= $(FLAT_TOP)/report.json
+IR_OUT ?= build/ir_sum
+
+.PHONY: ir-sum ir-sum-faults
+ir-sum:
+	@python3 checks/ir_sum.py $(IR_PART) $(IR_TOP)
+
+ir-sum-faults:
+	@IR_TOP=$(IR_TOP) IR_FAULTS=$(IR_OUT)/faults python3 tests/faults/ir_sum_faults.py
 
 endif

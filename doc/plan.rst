@@ -430,7 +430,11 @@ registers. The port registers at the two ends of the spine hang on leaves
 balanced to the same insertion. Every partition pin sees about 250 ps of
 insertion and its own tree adds about 180 ps, against 650 ps allowed. The
 top's spine registers are balanced to the partitions' internal insertion to
-keep skew through the hierarchy within 120 ps.
+keep skew through the hierarchy within 120 ps. Insertion is the latest clock
+arrival at any flop or SRAM clock pin of the top and all eight partitions, and
+skew is that arrival less the earliest, both nominal at one corner. On-chip
+variation is left to the 5% derates of the timing checks, which credit the
+tree's common part, and is not counted into the skew a second time.
 
 ``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
 pipeline of three stages, the same depth to every partition, and reaches the
@@ -478,6 +482,8 @@ M6, the top on M1 to M7, and M8 and M9 carry power only. The partition grid
 uses M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
 adds M8 and M9 straps over the die and joins the partitions through M7. The
 static drop allowed is 1.0% in a partition and 2.0% at the top, 3% in sum.
+The top is fed from the chip's bump array over it (Integration notes,
+section Supply).
 For IR analysis each 256x128 takes 6 mW and each 256x64 3.5 mW.
 
 The outline is fixed at RTL freeze from the measured cell area, so that the

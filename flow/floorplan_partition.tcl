@@ -54,6 +54,12 @@ set width [expr {0.432 * round($core_area / $height / 0.432)}]
 puts [format "outline %.3f x %.3f um: cells %.0f um2, scan %.0f, macros %.0f, taps %.0f" \
   $width $height $cell_area $scan_area $macro_area [expr {$taps * $tap_area}]]
 
+# The outline is frozen at the size that the rule above gave the netlist of
+# RTL freeze. The rule's own figure stays in the log, to show drift.
+set width 156.816
+set height 98.28
+puts [format "outline frozen at %.3f x %.3f um" $width $height]
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

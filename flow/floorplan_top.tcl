@@ -47,6 +47,10 @@ while {[um [expr {$height + $spine}]] % [um 0.048]} {
   set spine [expr {$spine + 0.54}]
 }
 puts [format "spine %.2f um for %.0f um2 of top cells" $spine $cell_area]
+
+# frozen at RTL freeze, from the rule above
+set spine 48.6
+puts [format "spine frozen at %.2f um" $spine]
 set die_height [expr {2 * $height + $spine}]
 set spine_low $height
 set spine_high [expr {$height + $spine}]

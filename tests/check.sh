@@ -39,6 +39,8 @@ step early_top signoff run signoff/zigzag_teq.toml --early build/flow/zigzag_teq
 step layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack,sdc,constrained --out "$out/layout_partition"
 step layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack,sdc,constrained --out "$out/layout_top"
 step floorplan make -s check-floorplan
+step flat_timing make -s flat-timing FLAT_PART="$out/layout_partition" FLAT_TOP="$out/layout_top" FLAT_OUT="$out/flat"
+step clock_tree make -s clock-tree CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" CLOCK_TREE_OUT="$out/clock_tree"
 step scan_shift make -s scanshift
 step equivalence make -s equivalence
 

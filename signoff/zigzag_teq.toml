@@ -16,8 +16,8 @@ sdc = ["constraints/zigzag_teq.sdc"]
 
 # scan is stitched after placement; functional mode holds it off
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched by location after placement, with lockup latches where a chain changes clock branch"
 

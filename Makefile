@@ -33,7 +33,8 @@ views: $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib $(PART)/teq_part
 top: $(TOP)/6_placed.odb
 partition-final: $(PART)/final.gds views
 top-final: $(TOP)/final.gds
-pictures: $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png
+pictures: $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png $(BUILD)/teq_partition_routed.png \
+  $(BUILD)/zigzag_teq_routed.png
 
 # A stage runs again when the stamp of its inputs changes. The stamp holds
 # the hash of each input file and the stage's settings, and is rewritten
@@ -201,22 +202,35 @@ $(eval $(call stamp,$(TOP)/gds.stamp,$(TOP)/final.def $(TOP_GDS),gds))
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call stream,$(TOP)/final.def,zigzag_teq,$(TOP_LEFS),$(TOP_GDS),$@,$(TOP)/gds.log)
 
-# pictures of the placed levels, drawn by OpenROAD from the DEF
+# pictures of the placed and routed levels, drawn by OpenROAD from the DEF
+PLACED_HIDDEN := M2 M5 M6 M7 M8 M9
+ROUTED_HIDDEN := M8 M9
 $(eval $(call stamp,$(PART)/picture.stamp,$(PART)/6_placed.def flow/picture.tcl,picture))
 $(BUILD)/teq_partition.png: $(PART)/picture.stamp
-	DEF=$(PART)/6_placed.def LEFS="$(PLATFORM_LEFS)" OUT=$@ QT_QPA_PLATFORM=offscreen \
+	DEF=$(PART)/6_placed.def LEFS="$(PLATFORM_LEFS)" OUT=$@ HIDDEN_LAYERS="$(PLACED_HIDDEN)" PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(PART)/picture.log 2>&1
 
 $(eval $(call stamp,$(TOP)/picture.stamp,$(TOP)/6_placed.def $(PART)/teq_partition.lef flow/picture.tcl,picture))
 $(BUILD)/zigzag_teq.png: $(TOP)/picture.stamp
-	DEF=$(TOP)/6_placed.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ QT_QPA_PLATFORM=offscreen \
+	DEF=$(TOP)/6_placed.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ HIDDEN_LAYERS="$(PLACED_HIDDEN)" PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(eval $(call stamp,$(PART)/routed_picture.stamp,$(PART)/final.def flow/picture.tcl,routed picture))
+$(BUILD)/teq_partition_routed.png: $(PART)/routed_picture.stamp
+	DEF=$(PART)/final.def LEFS="$(PLATFORM_LEFS)" OUT=$@ HIDDEN_LAYERS="$(ROUTED_HIDDEN)" PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(PART)/routed_picture.log 2>&1
+
+$(eval $(call stamp,$(TOP)/routed_picture.stamp,$(TOP)/final.def $(PART)/teq_partition.lef flow/picture.tcl,routed picture))
+$(BUILD)/zigzag_teq_routed.png: $(TOP)/routed_picture.stamp
+	DEF=$(TOP)/final.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ HIDDEN_LAYERS="$(ROUTED_HIDDEN)" PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 $(PART)/6_placed.def: $(PART)/6_placed.odb
 $(TOP)/6_placed.def: $(TOP)/6_placed.odb
 
 clean:
-	rm -rf $(PART) $(TOP) $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png
+	rm -rf $(PART) $(TOP) $(BUILD)/teq_partition.png $(BUILD)/zigzag_teq.png \
+	  $(BUILD)/teq_partition_routed.png $(BUILD)/zigzag_teq_routed.png
 
 # own checks, equivalence and unit benches
 include checks/checks.mk

@@ -3,9 +3,9 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros, without the supply straps over them
+# supply straps hidden, and for a placed view the routing layers too
 set hidden {}
-foreach layer {M2 M5 M6 M7 M8 M9} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -width 1600 {*}$hidden $::env(OUT)
+save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(OUT)

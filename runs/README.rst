@@ -83,6 +83,33 @@ repaired.
      -
      -
      - every instance's port slack positive (budget record)
+   * - R2 partition
+     - d97ed3d (flow of 335d7e8)
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +16.1
+     - 0
+     - +10.6 (FF)
+     - 0 at global route
+     - 0
+     - 40,534 cells synthesized, 48,534 placed
+   * - R2 top
+     - d97ed3d (flow of 335d7e8)
+     - GDS, whole sign-off run: SIGNOFF OPEN (goal, mutants)
+     - +20.2
+     - 0
+     - +9.3 (FF)
+     - 3,212 tracks at global route, spine centre
+     - 0
+     - 42,050 cells synthesized, 66,408 placed, 651.9 x 245.2 um
+   * - R2 flat
+     - d97ed3d (flow of 335d7e8)
+     - flat timing of both levels, routed
+     - +15.9
+     - 0
+     - +9.3 (FF)
+     -
+     -
+     - every instance's port slack positive (budget record)
 
 Records
 -------
@@ -91,3 +118,4 @@ Records
 - Spine height (P0 and P1)
 - Inner decoder extrinsic rule (model)
 - Clock trees and routing (R1)
+- Whole sign-off runs (R2)

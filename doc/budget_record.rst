@@ -14,9 +14,10 @@ Before the revision
 
 Flat timing of the routed top with the routed partition netlist in all eight
 places, each copy with its own parasitics, in slack in picoseconds. The
-routed databases come from the clock tree and routing run that followed run
-P1, timed by the project's flat timing script on the sign-off command's
-extracted parasitics at the SS and FF corners.
+routed databases are those of the whole sign-off runs R2, timed by the
+project's flat timing script on the sign-off command's extracted parasitics
+at the SS and FF corners. They replace the figures of run R1, whose
+partition abstract let the top route through the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -27,55 +28,54 @@ extracted parasitics at the SS and FF corners.
      - shift SS setup / hold
      - shift FF setup / hold
    * - ``u_part0``
-     - 120.2 / 36.2
-     - 264.5 / 19.0
-     - 4729.3 / 36.2
-     - 4820.5 / 19.0
+     - 239.1 / 40.3
+     - 294.9 / 22.3
+     - 4795.1 / 40.3
+     - 4850.9 / 22.3
    * - ``u_part1``
-     - 47.8 / 52.0
-     - 188.2 / 26.1
-     - 4603.8 / 52.0
-     - 4744.2 / 26.1
+     - 45.5 / 48.9
+     - 208.1 / 26.7
+     - 4601.5 / 48.9
+     - 4764.1 / 26.7
    * - ``u_part2``
-     - 134.7 / 28.2
-     - 250.9 / 10.8
-     - 4690.7 / 28.2
-     - 4806.9 / 10.8
+     - 226.8 / 67.9
+     - 293.7 / 26.6
+     - 4782.8 / 67.9
+     - 4849.7 / 26.6
    * - ``u_part3``
-     - 17.5 / 53.6
-     - 169.2 / 23.4
-     - 4573.5 / 53.6
-     - 4725.2 / 23.4
+     - 41.5 / 69.9
+     - 196.8 / 29.2
+     - 4597.5 / 69.9
+     - 4752.8 / 29.2
    * - ``u_part4``
-     - 131.7 / 81.5
-     - 253.1 / 22.6
-     - 4687.7 / 81.5
-     - 4809.1 / 22.6
+     - 191.9 / 47.6
+     - 276.1 / 21.4
+     - 4747.9 / 47.6
+     - 4832.1 / 21.4
    * - ``u_part5``
-     - 38.3 / 63.1
-     - 176.6 / 14.1
-     - 4594.3 / 63.1
-     - 4732.6 / 14.1
+     - 99.3 / 49.8
+     - 200.3 / 23.6
+     - 4655.3 / 49.8
+     - 4756.3 / 23.6
    * - ``u_part6``
-     - 77.7 / 22.7
-     - 266.2 / 11.3
-     - 4674.4 / 22.7
-     - 4822.2 / 11.3
+     - 212.9 / 40.1
+     - 288.5 / 25.1
+     - 4769.5 / 40.1
+     - 4844.5 / 25.1
    * - ``u_part7``
-     - 40.1 / 37.4
-     - 151.3 / 19.4
-     - 3684.9 / 37.4
-     - 3796.1 / 19.4
+     - 78.0 / 34.9
+     - 173.2 / 22.9
+     - 3722.8 / 34.9
+     - 3818.0 / 22.9
 
-The worst overall flat slack was +5.5 ps setup and +8.9 ps hold (functional
-mode, SS), and +4.3 ps hold at FF. Every instance's ports have positive slack
-in both modes at both corners. The least setup slack through a partition's
-ports is 17.5 ps at ``u_part3`` (functional, SS) and the least hold slack
-10.8 ps at ``u_part2`` (FF). The right-hand column, with the longest spine
-run to the decoder, is not the worst: its spine repeater registers take the
-distance.
+The worst overall flat slack was +15.9 ps setup and +20.6 ps hold in
+functional mode at SS, and +9.3 ps hold at FF. Every instance's ports have
+positive slack in both modes at both corners. The least setup slack through
+a partition's ports is 41.5 ps at ``u_part3`` (functional, SS) and the least
+hold slack 21.4 ps at ``u_part4`` (FF). In functional mode at SS the upper
+row (odd instances) has less setup slack through its ports than the lower.
 
 After the revision
 ------------------
 
-The revision has not been made yet. It waits for a routed run at RTL freeze.
+The revision has not been made. It is to be made once, from the figures above.

@@ -44,6 +44,13 @@ step clock_tree make -s clock-tree CLOCK_TREE_PART="$out/layout_partition" CLOCK
 step scan_shift make -s scanshift
 step equivalence make -s equivalence
 
+# each own check fails on its damaged inputs
+step faults_layout make -s check-floorplan-faults
+step faults_clock_tree env CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" \
+    CLOCK_TREE_OUT="$out/clock_tree" make -s clock-tree-faults
+step faults_simulation make -s fourstate-fault scanshift-fault unit-fault
+step faults_equivalence make -s equivalence-fault
+
 # coverage and mutants last, because they take longest
 step mutants signoff run signoff/zigzag_teq.toml --only coverage,mutants --out "$out/mutants"
 

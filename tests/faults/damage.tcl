@@ -68,12 +68,22 @@ switch $fault {
   no_scan_enable { edit {\( \S+ SE \) } {} }
   broken_chain { edit {\( \S+ SI \) } {} }
   part_no_lockup {
-    if {![regexp {\n    - (\S+) [^\n;]*\( scan_lockup_3 D \)} $text -> net]} {
-      error "$fault: no net on scan_lockup_3 D"
+    # the chain bypasses its lockup latch: every load of the latch's output
+    # (the port, or the port's buffer) takes the latch's place on its input
+    # net, and the latch is left off the chain
+    if {![regexp {\n    - (\S+) ([^\n;]*)\( scan_lockup_3 Q \)([^\n;]*)\+ USE SIGNAL} $text -> net before after]} {
+      error "$fault: no net on scan_lockup_3 Q"
     }
-    edit {( \( PIN scan_out\[3\] \))( \( scan_lockup_3 Q \))} {\2}
-    edit {\( scan_lockup_3 D \)} {( PIN scan_out[3] )}
-    edit {(\n    - scan_out\[3\] \+ NET )scan_out\[3\]} "\\1$net"
+    set loads [string trim "$before$after"]
+    if {$loads eq ""} {
+      error "$fault: scan_lockup_3 Q drives nothing"
+    }
+    edit "(\n    - [quote $net] )[quote $before]\\( scan_lockup_3 Q \\)[quote $after]" {\1( scan_lockup_3 Q ) }
+    edit {\( scan_lockup_3 D \)} [string map {\\ \\\\ & \\&} $loads]
+    if {[string match "*PIN scan_out*" $loads]} {
+      regexp "\n    - (\\S+) \[^\n;\]*[quote $loads]" $text -> input_net
+      edit {(\n    - scan_out\[3\] \+ NET )scan_out\[3\]} "\\1$input_net"
+    }
   }
   top_missing_partition {
     edit {\n    - u_part7 teq_partition} "\n    - u_part9 teq_partition"

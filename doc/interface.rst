@@ -145,8 +145,9 @@ Bits           Field
 3:0            opcode: 1 register write, 2 status read, others invalid
 13:8           register address
 31:16          write data
-127:32, 7:4,   ignored
-15:14
+7:4            ignored
+15:14          ignored
+127:32         ignored
 ============== ================================================================
 
 An invalid opcode, or a write to a read-only or unmapped address, changes
@@ -431,43 +432,27 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - configuration write and adapter update of the
+   * - configuration write and adapter update of the same tap in one cycle
      - the configuration write wins
-   * - same tap in one cycle
-     - 
-   * - status reply and decisions on the decision     t
-     - he reply goes out after the
-   * - link
-     - current block's last beat
-   * - codeword burst and engine writes on the        t
-     - he burst holds the SRAM for
-   * - extrinsics SRAM
-     - its 12 reads, engine writes wait in buffers
-   * - codeword burst and decision readout copy on    t
-     - he burst first, the copy uses
-   * - the extrinsics SRAM
-     - free cycles
-   * - prior writes and pass-two reads on the priors  p
-     - rior writes first, engine
-   * - SRAM
-     - reads wait
-   * - beat writes and engine reads on the sample     b
-     - eat writes first, engine reads
-   * - SRAM
-     - are prefetched around them
-   * - a frame start in the middle of a block         e
-     - very incomplete block is aborted and erased
-   * - a block that finds no free slot                d
-     - ropped whole, counted, erased
-   * - two engines with a codeword ready in one cycle t
-     - he lower engine's codeword is queued first
-   * - two partitions requesting the decoder at once  r
-     - ound robin among partitions
-   * - a status read in the cycle after an event that
+   * - status reply and decisions on the decision link
+     - the reply goes out after the current block's last beat
+   * - codeword burst and engine writes on the extrinsics SRAM
+     - the burst holds the SRAM for its 12 reads, engine writes wait in buffers
+   * - codeword burst and decision readout copy on the extrinsics SRAM
+     - the burst first, the copy uses free cycles
+   * - prior writes and pass-two reads on the priors SRAM
+     - prior writes first, engine reads wait
+   * - beat writes and engine reads on the sample SRAM
+     - beat writes first, engine reads are prefetched around them
+   * - a frame start in the middle of a block
+     - every incomplete block is aborted and erased
+   * - a block that finds no free slot
+     - dropped whole, counted, erased
+   * - two engines with a codeword ready in one cycle
+     - the lower engine's codeword is queued first
+   * - two partitions requesting the decoder at once
+     - round robin among partitions
+   * - a status read in the cycle after an event that it counts
      - the order is free
-   * - it counts
-     - 
-   * - a block's first beat in the cycle in which its
-     - the order is free: accepted or
-   * - engine frees a slot
-     - dropped
+   * - a block's first beat in the cycle in which its engine frees a slot
+     - the order is free: accepted or dropped

@@ -292,8 +292,8 @@ distributor        top       Parses the sample link, counts frames and blocks,
                              blocks without room and aborts incomplete blocks
                              at an early frame start. Tells the collector the
                              fate of every block in order.
-configuration and  top       Holds the registers, sends writes to the
-status                       partitions on the configuration bus, counts the
+config, status     top       Holds the registers, sends writes to the
+                             partitions on the configuration bus, counts the
                              status events and answers status reads.
 inner decoder      top       Three lanes and an arbiter. A ready codeword is
                              counted by partition. The arbiter grants a lane's

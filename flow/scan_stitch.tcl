@@ -40,16 +40,38 @@ proc serpentine {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# Splits the flops into count groups of equal size by x, each in
-# serpentine order.
+# A shift path is a bare clock-to-Q, so a link between two clock gates or
+# taps carries their skew and took most of the hold buffers. The flops of
+# one clock net therefore stay together on a chain, groups in order of
+# their centres along x, each group in serpentine order.
+proc clock_order {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex [center $flop] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $net $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $item 2] $band]
+  }
+  return $ordered
+}
+
+# Cuts the ordered flops into count chains of equal length.
 proc chain_groups {flops count} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops { list [lindex [center $inst] 0] $inst }]] { lindex $item 1 }]
-  set size [expr {int(ceil([llength $by_x] / double($count)))}]
+  set ordered [clock_order $flops [expr {10 * $dbu}]]
+  set size [expr {int(ceil([llength $ordered] / double($count)))}]
   set groups {}
   for {set k 0} {$k < $count} {incr k} {
-    set group [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
-    lappend groups [serpentine $group [expr {10 * $dbu}]]
+    lappend groups [lrange $ordered [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
   }
   return $groups
 }

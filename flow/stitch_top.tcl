@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chains 8
 
 set parts {}
@@ -40,33 +39,32 @@ foreach tap $taps {
 }
 puts "clock: $moved top sinks moved to the tap of their column"
 
-# Top flops are dealt to the chains in x order, and each chain's share is
-# cut into segments ahead of the partitions in spine order: the lower
-# partition of a column takes the flops below the spine's middle line.
-set flops [lmap item [lsort -integer -index 0 [lmap inst [scan_flops] { list [lindex [center $inst] 0] $inst }]] { lindex $item 1 }]
-set shares {}
-set position 0
-foreach flop $flops {
-  dict lappend shares [expr {$position % $chains}] $flop
-  incr position
+# Top flops are cut into segments ahead of the partitions in spine order:
+# the lower partition of a column takes the flops below the spine's middle
+# line. Each segment is put in clock order and shared out among the chains
+# in equal runs.
+set segments [dict create]
+foreach flop [scan_flops] {
+  lassign [center $flop] x y
+  dict lappend segments [expr {2 * [column_of $x] + ($y > $spine_middle ? 1 : 0)}] $flop
+}
+set runs [dict create]
+dict for {index members} $segments {
+  set k 0
+  foreach run [chain_groups $members $chains] {
+    dict set runs $index $k $run
+    incr k
+  }
 }
 
 for {set k 0} {$k < $chains} {incr k} {
-  set segments [dict create]
-  if {[dict exists $shares $k]} {
-    foreach flop [dict get $shares $k] {
-      lassign [center $flop] x y
-      set index [expr {2 * [column_of $x] + ($y > $spine_middle ? 1 : 0)}]
-      dict lappend segments $index $flop
-    }
-  }
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set count 0
   for {set index 0} {$index < 8} {incr index} {
-    if {[dict exists $segments $index]} {
-      set segment [serpentine [dict get $segments $index] [expr {10 * $dbu}]]
-      set net [stitch_flops $net $segment "scan$k"]
-      incr count [llength $segment]
+    if {[dict exists $runs $index $k]} {
+      set run [dict get $runs $index $k]
+      set net [stitch_flops $net $run "scan$k"]
+      incr count [llength $run]
     }
     set part [dict get $parts $index]
     reconnect [$part findITerm "scan_in\[$k\]"] $net

@@ -6,6 +6,12 @@ read_constraints
 
 file mkdir $::env(REPORTS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+
+# Every overflowing edge of the top ran along x in the spine, where only M2,
+# M4 and M6 run that way. M4 and M6 carry no cell pins and their straps are
+# counted as blockages already, so they hold back a tenth of their tracks.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file $::env(REPORTS)/groute_congestion.rpt -verbose
 
 # Repair on the routes, then route what repair moved. At the top the tree

@@ -110,6 +110,24 @@ repaired.
      -
      -
      - every instance's port slack positive (budget record)
+   * - H1 partition
+     - 77dd7ba
+     - final reports, router check
+     - +14.2
+     - 0
+     - +12.9
+     - 0 at global route
+     - 0
+     - 46,421 cells placed, 3,139 hold buffers
+   * - H1 top
+     - 77dd7ba
+     - final reports, router check
+     - +2.5
+     - 0
+     - +10.1
+     - 35 tracks at global route, 61 after repair, spine centre
+     - 0
+     - 61,310 cells placed, 6,384 hold buffers
 
 Records
 -------
@@ -119,3 +137,4 @@ Records
 - Inner decoder extrinsic rule (model)
 - Clock trees and routing (R1)
 - Whole sign-off runs (R2)
+- Hold buffers and spine overflow (H1)

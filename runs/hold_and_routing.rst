@@ -1,0 +1,175 @@
+Hold buffers and spine overflow (H1)
+====================================
+
+Run R2 placed 5,476 hold buffers in the partition and 10,616 at the top,
+where they were a sixth of the placed cells, and the top's global route
+ended over the adjusted capacity in the spine's centre. Both levels were
+built again from global placement at the commits below, with four threads.
+
+Hold endpoints by class
+-----------------------
+
+The clock stage of R2 was repeated on its detailed placements up to the
+point of hold repair, and every endpoint under the hold margin (10 ps in the
+partition, 5 ps at the top) was sorted by class. The deficit is the sum of
+the margin less the slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition endpoints
+     - Partition deficit (ps)
+     - Top endpoints
+     - Top deficit (ps)
+   * - shift path (SI pin)
+     - 2,264
+     - 13,094
+     - 1,835
+     - 14,212
+   * - input port (``-min 0``)
+     - 221
+     - 8,550
+     - 111
+     - 8,486
+   * - SRAM write pins
+     - 168
+     - 1,151
+     -
+     -
+   * - functional data
+     - 263
+     - 654
+     - 401
+     - 2,645
+   * - partition pins at the top
+     -
+     -
+     - 128
+     - 371
+
+Every shift link was then sorted by the clock of its two flops. Links
+between flops on one clock leaf never missed the margin. Links between two
+clock gates or column taps made nearly all of the shift deficit.
+
+================================ ================= =================
+Shift links under the margin     teq_partition     zigzag_teq
+================================ ================= =================
+same leaf                        0 of 3,631        0 of 2,876
+same gate or tap, other leaf     47 of 1,268       103 of 3,066
+another gate or tap              2,198 of 4,079    1,719 of 6,546
+================================ ================= =================
+
+A typical case at FF, where ``u_config.tap[9]`` launches through its own
+gate and ``tap_hold`` captures behind the hold gate two levels deeper::
+
+  372.8 ^ u_config.tap[9].value[3]$_SDFF_PP0_/CLK
+  403.1 v engine[0].u_engine.tap_hold[76]$_DFF_P_/SI
+  402.6 ^ engine[0].u_engine.tap_hold[76]$_DFF_P_/CLK
+  -10.7   slack (VIOLATED)
+
+The chains had been stitched by location alone, in x bands at the partition
+and, at the top, by dealing every eighth flop in x to a chain, so half of
+the links joined two branches of the tree. A shift path is a bare
+clock-to-Q of about 30 ps, which a skew of 30 to 60 ps between gated
+branches or column taps outruns.
+
+Fixes
+-----
+
+The chains are now stitched in clock order. Flops of one clock net (a clock
+gate's output, the partition's ``clk`` or a column tap) stay together, the
+groups follow their centres along x, and each group keeps its serpentine
+order. The partition cuts that order into eight equal chains, and the top
+cuts each of its eight segments into eight equal runs. The partition has 509
+clock groups against 4,079 links that crossed groups before. After
+the change the repeated clock stage found 584 endpoints under the margin in
+the partition (shift deficit 591 ps) and 651 at the top (1,218 ps).
+
+Re-ordering moved each chain's last flop, and the partition's lockup latch
+stood on it. The latch launches on the falling edge, so its way to
+``scan_out`` has half a period, and it became the partition's worst setup
+path (+0.0 ps). The latch is now placed at its ``scan_out`` pin, which gave
++14.2 ps.
+
+Spine overflow
+--------------
+
+Every overflowing gcell edge of the top was horizontal (6,722 of 6,734
+tracks in R2), between x = 275 and 330 um across the full height of the
+spine. Only M2, M4 and M6 run along x there. M7 runs along y, so it cannot
+take the spine's buses, and it was 2.7% used. On the global route of commit
+87be644 a cut at x = 300 um is crossed by 3,274 nets: 672 from the four
+right-hand partitions, 344 of the inner decoder, 1,131 buffered by setup
+repair, and the rest local. The hold buffers themselves drove only 1.2% of
+the overflowing edges' nets. Shorter shift links and fewer hold buffers took
+the first route's overflow from 6,136 to 1,858 tracks. The remaining
+overflow was against the quarter of every layer that global routing holds
+back. In the spine M4 and M6 carry no cell pins and their straps are counted
+as blockages, and detailed routing had already closed these edges clean at
+117% of the adjusted capacity. M4 and M6 now hold back a tenth.
+
+Results
+-------
+
+Flow figures are from the final reports (SS and FF, functional mode with
+``scan_en`` free for repair) and the global route logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R2
+     - H1
+   * - partition hold buffers
+     - 5,476
+     - 3,139
+   * - partition placed cells
+     - 48,534
+     - 46,421
+   * - partition setup / hold
+     - +4.0 / +11.7 ps
+     - +14.2 / +12.9 ps
+   * - partition router violations
+     - 0
+     - 0
+   * - top hold buffers
+     - 10,616
+     - 6,384
+   * - top placed cells
+     - 66,408
+     - 61,310
+   * - top setup / hold
+     - +11.4 / +9.7 ps
+     - +2.5 / +10.1 ps
+   * - top overflow, first global route
+     - 6,136 tracks
+     - 35 tracks
+   * - top overflow after repair at global route
+     - 6,734 tracks
+     - 61 tracks
+   * - top router violations
+     - 0
+     - 0
+
+H1 is the flow of commit 77dd7ba. The same flow at commit 87be644 (clock
+order alone) gave 2,770 and 4,520 hold buffers, and at 624ab33 2,771 and
+4,775. The top's count moves by about 2,000 from run to run because repair
+after global route, where the tree is evened out, pads between 2,200 and
+3,700 buffers at the 5 ps margin although only a few ends miss hold.
+
+Open
+----
+
+- Global route still ends 35 tracks over at the first route and 61 after
+  repair, in the same place.
+- The input ports are the largest class left (partition 8,000 ps of 10,709,
+  top 8,530 of 11,243). Their ``-min 0`` delay counts from the mean arrival
+  of a reference register, whose early clock path gets no reconvergence
+  credit against the capturing register's late one. That lies with the
+  budgets and is unchanged here.
+- The top's tree was not changed. Its registers are clocked from 362 to
+  594 ps at FF (depth 8 to 17 below the taps), because the tree below each
+  tap is balanced to the partitions' own insertion.
+- The plan's lockup latch at every change of clock leaf is not built.
+- Setup slack at the top fell from +11.4 to +2.5 ps.

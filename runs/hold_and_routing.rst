@@ -161,6 +161,9 @@ after global route, where the tree is evened out, pads between 2,200 and
 Open
 ----
 
+- The sign-off command's slack, clocks, electrical and routing groups passed
+  on the H1 partition (setup +19.9 ps, hold +12.8 ps). No sign-off group was
+  run on the H1 top.
 - Global route still ends 35 tracks over at the first route and 61 after
   repair, in the same place.
 - The input ports are the largest class left (partition 8,000 ps of 10,709,

@@ -50,7 +50,7 @@ the review of the revised plan.
    * - R7
      - Top scan chains. The chains named only the top's end registers, so about 10,000 spine, decoder and adapter flops were on no chain.
      - moderate
-     - Every top register is stitched by location onto a top chain, with lockup latches where a chain changes clock leaf.
+     - Every top register is stitched onto a top chain, in clock order (the registers of one clock net together, by location within it), with a lockup latch at each partition's scan output.
      - Scan shift simulation through every chain, and a count of flops on chains at both levels.
    * - R8
      - Cell ceiling. The size check allows 1.5 times ``cells``, so a ceiling at twice the estimate allows 114,000 cells in a partition, above what sign-off fits.

@@ -448,10 +448,16 @@ two cycles for the reset to act.
 
 Scan is full, with clock gates (ICG, test enable on ``scan_en``) throughout.
 Each partition has eight chains. Top chain ``k`` runs from ``scan_in[k]``
-through the top's own registers, stitched by location between the
-partitions, and chain ``k`` of ``u_part0`` to ``u_part7`` in spine order, to
-``scan_out[k]``. A lockup latch sits at each partition's scan output and
-wherever a chain moves to another clock leaf.
+through the top's own registers, in segments between the partitions, and
+chain ``k`` of ``u_part0`` to ``u_part7`` in spine order, to ``scan_out[k]``.
+Chains are stitched after placement in clock order: the registers of one
+clock net (a clock gate's output, a column tap or ``clk``) stay together,
+each group in serpentine order by location, because a shift path is a bare
+clock-to-output and a link between two clock branches carries their skew.
+The few links where a chain passes to another clock net get hold buffers
+from the flow's hold repair. A lockup latch sits at each partition's scan
+output, next to its ``scan_out`` pin, since the partition's chains meet the
+top's on a different branch of the tree.
 
 ====== ======== ====================
 Mode   Period   Case analysis

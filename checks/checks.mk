@@ -58,6 +58,29 @@ flat-timing:
 	  grep -E '^(flat|port|pass|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no figures"; status=1; }; \
 	done; done; exit $$status
 
+# share of the period that the top takes outside each partition
+# interface, and the clock arrival at each copy, from the same runs
+PORT_BUDGET_MODES ?= func shift
+PORT_BUDGET_CORNERS ?= SS TT FF
+PORT_BUDGET_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+PORT_BUDGET_SDC ?= constraints/zigzag_teq.sdc
+
+.PHONY: port-budget port-budget-faults
+port-budget:
+	@mkdir -p $(FLAT_OUT); status=0; \
+	for mode in $(PORT_BUDGET_MODES); do for corner in $(PORT_BUDGET_CORNERS); do \
+	  log=$(FLAT_OUT)/budget.$$mode.$$corner.log; \
+	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=$(PORT_BUDGET_SDC) \
+	    INSTANCES="$(PORT_BUDGET_INSTANCES)" $(call layout,checks/port_budget.tcl,$$log); code=$$?; \
+	  grep -E '^(clock|share|untimed|pass|FAIL) ' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q "^pass port budget $$mode $$corner$$" $$log; then \
+	    status=1; grep -q '^FAIL ' $$log || echo "FAIL port budget $$mode $$corner: exit status $$code, log $$log"; \
+	  fi; \
+	done; done; exit $$status
+
+port-budget-faults:
+	@FLAT_PART=$(FLAT_PART) FLAT_TOP=$(FLAT_TOP) PORT_BUDGET_FAULTS=$(FLAT_OUT)/budget_faults tests/faults/port_budget_faults.sh
+
 # clock insertion and skew through both levels, from the same runs
 CLOCK_TREE_PART ?= $(FLAT_PART)
 CLOCK_TREE_TOP ?= $(FLAT_TOP)

@@ -40,6 +40,7 @@ step layout_partition signoff run signoff/teq_partition.toml --only placement,ma
 step layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack,sdc,constrained --out "$out/layout_top"
 step floorplan make -s check-floorplan
 step flat_timing make -s flat-timing FLAT_PART="$out/layout_partition" FLAT_TOP="$out/layout_top" FLAT_OUT="$out/flat"
+step port_budget make -s port-budget FLAT_PART="$out/layout_partition" FLAT_TOP="$out/layout_top" FLAT_OUT="$out/flat"
 step clock_tree make -s clock-tree CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" CLOCK_TREE_OUT="$out/clock_tree"
 step scan_shift make -s scanshift
 step equivalence make -s equivalence
@@ -48,6 +49,8 @@ step equivalence make -s equivalence
 step faults_layout make -s check-floorplan-faults
 step faults_clock_tree env CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" \
     CLOCK_TREE_OUT="$out/clock_tree" make -s clock-tree-faults
+step faults_port_budget make -s port-budget-faults FLAT_PART="$out/layout_partition" FLAT_TOP="$out/layout_top" \
+    FLAT_OUT="$out/flat"
 step faults_simulation make -s fourstate-fault scanshift-fault unit-fault
 step faults_equivalence make -s equivalence-fault
 

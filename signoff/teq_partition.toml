@@ -37,22 +37,88 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
-# budgets of the partition constraints: the top takes 60% of the period
-# outside each interface, 30% after the scan lockup latches
+# Port budgets of the partition constraints, revised once from flat timing.
+# The second figure is the share of the period that the top takes outside,
+# the first the top's least delay outside (as a share of the functional
+# period, which also bounds it in shift).
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
+name = ["rst_n"]
+input_pct = [4.17, 23.5]
+against = "mean"
+
+[[timing.port]]
+name = ["blk_data*", "blk_valid", "blk_start", "blk_cwords*", "blk_pass2", "blk_abort"]
+input_pct = [4.17, 53.5]
+against = "mean"
+
+[[timing.port]]
+name = ["blk_room"]
+output_pct = [2.03, 43.0]
+against = "mean"
+
+[[timing.port]]
+name = ["cfg_*"]
+input_pct = [4.96, 50.0]
+against = "mean"
+
+[[timing.port]]
+name = ["ext_gnt"]
+input_pct = [4.28, 26.0]
+against = "mean"
+
+[[timing.port]]
+name = ["ext_req", "ext_data*", "ext_valid", "ext_tag*"]
+output_pct = [0.57, 39.5]
+against = "mean"
+
+[[timing.port]]
+name = ["pri_*"]
+input_pct = [2.93, 35.0]
+against = "mean"
+
+[[timing.port]]
+name = ["dcs_take"]
+input_pct = [3.72, 28.5]
+against = "mean"
+
+[[timing.port]]
+name = ["dcs_ready", "dcs_data*", "dcs_valid"]
+output_pct = [0.91, 49.0]
+against = "mean"
+
+[[timing.port]]
+name = ["lms_ack"]
+input_pct = [4.06, 24.0]
+against = "mean"
+
+[[timing.port]]
+name = ["lms_valid", "lms_data*"]
+output_pct = [0.46, 38.0]
+against = "mean"
+
+[[timing.port]]
+name = ["sts_*"]
+output_pct = [1.13, 47.0]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_pct = [4.28, 29.5]
+against = "mean"
+
+# The scan outputs' least delay is -7 ps, below zero, so its share grows
+# towards zero in the longer shift period. Zero bounds it in both modes.
+[[timing.port]]
 name = ["scan_out*"]
-output_pct = [0.0, 30.0]
-load_ff = 4.0
+output_pct = [0.0, 23.5]
 against = "mean"
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"

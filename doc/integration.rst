@@ -36,8 +36,10 @@ Views
      - ``constraints/zigzag_teq.sdc``
 
 The SDC files select their mode with the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``, default ``func``). Times are in ps
-and capacitances in fF.
+``SIGNOFF_MODE`` (``func`` or ``shift``, default ``func``). The partition's
+set also takes its corner from ``SIGNOFF_CORNER`` (``SS``, ``TT`` or
+``FF``, default ``SS``) for the bracket of clock source latency at its
+``clk`` pin. Times are in ps and capacitances in fF.
 
 Placement at the chip
 ---------------------

@@ -514,8 +514,229 @@ Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV. The sample link has an input delay of 320 ps and the decision link an
 output delay of 445 ps, both from the mean clock arrival at the registers.
 
-One partition constraint set serves all eight instances. It is first written
-from the registered boundary, with about 40% of the period for the path inside
-the partition, and revised once from flat timing with extracted parasitics
-across both levels in every mode. Each instance's worst port slack is
-recorded before and after the revision.
+One partition constraint set serves all eight instances. It was first
+written from the registered boundary, with 60% of the period outside every
+interface (30% after the scan lockup latch), no least delay outside, and a
+clock source latency of 250 ps. It was revised once from flat timing of the
+routed run R2 with extracted parasitics across both levels, in both modes,
+at SS, TT and FF. Each instance's worst port slack is recorded before and
+after the revision (Zigzag-TEQ budget record).
+
+Port shares
+~~~~~~~~~~~
+
+A budget counts from the mean clock arrival at the partition's rising-edge
+registers, SRAMs left out. In flat timing that reference is taken for each
+instance on its own, as the timer computes it with the 5% derates. The
+timer launches an input from the reference pin with its late arrival for
+setup and its early arrival for hold, and captures an output with its early
+arrival for setup and its late arrival for hold, so the same sides are used
+below. A port is read at the leaf pin next to it inside the instance (the
+port buffer), so the short wire between buffer and port counts outside.
+
+Each pin of an interface gives the figures below, where ``T`` is the
+period, ``us`` = 27 ps and ``uh`` = 8 ps are the setup and hold
+uncertainties, ``R_late`` and ``R_early`` are the mean register arrivals,
+``A`` is an arrival and ``Q`` a required time at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Setup share (the largest pin counts)
+     - Least delay outside (the smallest pin counts)
+   * - input
+     - ``(A_late - R_late) / T``
+     - ``A_early - R_early``
+   * - output
+     - ``(T + R_early - us - Q_setup) / T``
+     - ``R_late + uh - Q_hold``
+
+The uncertainty terms appear because the partition's own output check
+subtracts the uncertainty at the port while the top subtracts it at its
+capturing register. With these definitions a partition path timed against
+a budget equal to the share has the slack that flat timing gives it. Every
+rise and fall arrival counts. A pin held constant by case analysis
+(``scan_en`` in both modes) and an input that nothing reads inside
+(``cfg_data[15:8]``) give no figure, and three status bits that the top
+leaves unread (``sts_event[0]``, ``[2]`` and ``[3]``) have no required
+time. The measurement fails when an interface has no figure for another
+reason. The register that the constraints take as reference pin lies within
+0.4 ps of the mean, at SS and at FF, in the R2 partition.
+
+Margins
+~~~~~~~
+
+The setup margin is 3% of the period (26.6 ps). It covers a further 5% on
+the longest outside time measured (448.2 ps on ``blk`` into ``u_part7``,
+22.4 ps), the largest loss of an instance's worst port setup slack between
+runs R1 and R2 (2.3 ps at ``u_part1``), and the distance of the reference
+register from the mean (0.4 ps), 25.1 ps in all.
+
+The hold margin is 10 ps. It covers the 6 ps by which hold inside a block
+reads worse in flat timing than in the block's own timing, the largest loss
+of an instance's worst port hold slack between R1 and R2 at FF, which binds
+hold at every instance in both runs (1.2 ps at ``u_part4``), and a further
+5% on the largest least delay measured (54.1 ps on ``cfg``, 2.7 ps), 9.9 ps
+in all. At SS the port hold slack moved by up to 34 ps between the runs
+(``u_part4``), but never became the binding figure.
+
+Neither margin counts a change of the partition's own clock insertion. The
+shares count from the partition's mean register arrival, so a partition
+whose tree gets shorter moves every output's least delay down and every
+input's share up by the same amount. The partition re-closed with the
+revised set arrives 11 to 16 ps earlier than the R2 one
+(Zigzag-TEQ budget record, section After the revision).
+
+Revised budgets
+~~~~~~~~~~~~~~~
+
+Each budget is the worst of the eight instances over both modes and all
+three corners, plus the setup margin and less the hold margin. Every setup
+share is largest in functional mode at SS. Setup budgets are shares of the
+period in each mode, and least delays are in ps in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup: worst instance
+     - Share
+     - Budget before / after
+     - Hold: worst instance
+     - Least delay
+     - Budget before / after
+   * - ``rst_n`` in
+     - ``u_part6``
+     - 20.3%
+     - 60% / 23.5%
+     - ``u_part5``, FF
+     - 47.1 ps
+     - 0 / 37 ps
+   * - ``blk_`` in
+     - ``u_part7``
+     - 50.5%
+     - 60% / 53.5%
+     - ``u_part2``, FF
+     - 47.2 ps
+     - 0 / 37 ps
+   * - ``blk_room`` out
+     - ``u_part7``
+     - 39.8%
+     - 60% / 43%
+     - ``u_part3``, FF
+     - 28.1 ps
+     - 0 / 18 ps
+   * - ``cfg_`` in
+     - ``u_part7``
+     - 46.8%
+     - 60% / 50%
+     - ``u_part3``, FF
+     - 54.1 ps
+     - 0 / 44 ps
+   * - ``ext_gnt`` in
+     - ``u_part4``
+     - 23.0%
+     - 60% / 26%
+     - ``u_part2``, FF
+     - 48.7 ps
+     - 0 / 38 ps
+   * - ``ext_`` out
+     - ``u_part6``
+     - 36.4%
+     - 60% / 39.5%
+     - ``u_part6``, SS
+     - 15.5 ps
+     - 0 / 5 ps
+   * - ``pri_`` in
+     - ``u_part6``
+     - 31.6%
+     - 60% / 35%
+     - ``u_part1``, FF
+     - 36.4 ps
+     - 0 / 26 ps
+   * - ``dcs_take`` in
+     - ``u_part5``
+     - 25.5%
+     - 60% / 28.5%
+     - ``u_part1``, FF
+     - 43.0 ps
+     - 0 / 33 ps
+   * - ``dcs_`` out
+     - ``u_part6``
+     - 45.9%
+     - 60% / 49%
+     - ``u_part7``, SS
+     - 18.4 ps
+     - 0 / 8 ps
+   * - ``lms_ack`` in
+     - ``u_part4``
+     - 20.9%
+     - 60% / 24%
+     - ``u_part2``, FF
+     - 46.7 ps
+     - 0 / 36 ps
+   * - ``lms_`` out
+     - ``u_part7``
+     - 35.0%
+     - 60% / 38%
+     - ``u_part7``, SS
+     - 14.4 ps
+     - 0 / 4 ps
+   * - ``sts_`` out
+     - ``u_part6``
+     - 43.9%
+     - 60% / 47%
+     - ``u_part2``, FF
+     - 20.3 ps
+     - 0 / 10 ps
+   * - ``scan_in`` in
+     - ``u_part3``
+     - 26.4%
+     - 60% / 29.5%
+     - ``u_part7``, FF
+     - 48.2 ps
+     - 0 / 38 ps
+   * - ``scan_out`` out
+     - ``u_part1``
+     - 20.4%
+     - 30% / 23.5%
+     - ``u_part2``, SS
+     - 3.9 ps
+     - 0 / -7 ps
+
+``scan_en`` is held by case analysis in both modes and keeps the budgets of
+``scan_in``. Shares are rounded up to the next half percent and least delays
+down to the next ps.
+
+The last register of each partition chain launches through a lockup latch
+that opens on the falling edge, so a ``scan_out`` path starts half a period
+late. The top's largest share is 20.4% at ``u_part1``, whose chain goes on
+into the spine registers of the next column. With the margin, 23.5% is left
+to the top and 26.5% of the period (235 ps) to the latch and its port
+buffer after the falling edge, against about 115 ps that they take at SS.
+The least delay is below zero because the lower row's chain goes on into a
+register right beside its pin.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The source latency is a bracket that covers the arrival at the ``clk`` pin
+of all eight instances at each corner, rounded outward to 5 ps. Sign-off
+reads the corner from ``SIGNOFF_CORNER``. The layout flow loads SS and FF in
+one session and takes the SS bracket, which is the widest.
+
+======= ============================ ==========================
+Corner  ``clk`` pin, early to late   Source latency, early / late
+======= ============================ ==========================
+SS      308.9 to 357.1 ps            305 / 360 ps
+TT      243.2 to 282.0 ps            240 / 285 ps
+FF      206.1 to 239.3 ps            205 / 240 ps
+======= ============================ ==========================
+
+The column taps of the H-tree bring the eight pins within 6.2 ps of each
+other at SS, so the bracket is mostly the derates' spread. Its width costs
+port paths in the partition's own timing, because a port delay counted from
+a reference pin gets no common-path credit for it. In sign-off the credit is
+zero on input and output paths alike, and the layout tool gives none on
+inputs. Paths inside the partition keep the credit.

@@ -110,6 +110,25 @@ repaired.
      -
      -
      - every instance's port slack positive (budget record)
+   * - B1 partition
+     - 4cde002
+     - GDS and views, sign-off groups sdc, constrained, slack, clocks,
+       electrical, and the early check
+     - +46.7
+     - 0
+     - +6.2 (FF)
+     - 3 tracks at global route
+     - 0
+     - 40,312 cells synthesized, 3,886 hold buffers
+   * - B1 flat
+     - 4cde002
+     - flat timing of the B1 partition in the R2 top
+     - +19.6
+     - 0
+     - +4.9 (FF)
+     -
+     -
+     - every instance's port slack positive (budget record)
 
 Records
 -------
@@ -119,3 +138,4 @@ Records
 - Inner decoder extrinsic rule (model)
 - Clock trees and routing (R1)
 - Whole sign-off runs (R2)
+- Port budget revision (B1)

@@ -128,6 +128,25 @@ repaired.
      - 35 tracks at global route, 61 after repair, spine centre
      - 0
      - 61,310 cells placed, 6,384 hold buffers
+   * - B1 partition
+     - 4cde002
+     - GDS and views, sign-off groups sdc, constrained, slack, clocks,
+       electrical, and the early check
+     - +46.7
+     - 0
+     - +6.2 (FF)
+     - 3 tracks at global route
+     - 0
+     - 40,312 cells synthesized, 3,886 hold buffers
+   * - B1 flat
+     - 4cde002
+     - flat timing of the B1 partition in the R2 top
+     - +19.6
+     - 0
+     - +4.9 (FF)
+     -
+     -
+     - every instance's port slack positive (budget record)
 
 Records
 -------
@@ -138,3 +157,4 @@ Records
 - Clock trees and routing (R1)
 - Whole sign-off runs (R2)
 - Hold buffers and spine overflow (H1)
+- Port budget revision (B1)

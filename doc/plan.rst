@@ -587,18 +587,20 @@ hold at every instance in both runs (1.2 ps at ``u_part4``), and a further
 in all. At SS the port hold slack moved by up to 34 ps between the runs
 (``u_part4``), but never became the binding figure.
 
-Neither margin counts a change of the partition's own clock insertion. The
-shares count from the partition's mean register arrival, so a partition
-whose tree gets shorter moves every output's least delay down and every
-input's share up by the same amount. The partition re-closed with the
-revised set arrives 11 to 16 ps earlier than the R2 one
-(Zigzag-TEQ budget record, section After the revision).
+The shares count from the partition's mean register arrival, so a
+partition whose tree gets shorter moves every input's share up and every
+output's least delay down by the same amount. The partition closed with the
+revised set arrives 11 to 16 ps earlier than the R2 one (run B1), so
+inputs take a further 2% of the period (17.8 ps) on their setup budget and
+outputs a further 16 ps off their least delay. Input least delays and
+output shares move the safe way and take nothing more.
 
 Revised budgets
 ~~~~~~~~~~~~~~~
 
 Each budget is the worst of the eight instances over both modes and all
-three corners, plus the setup margin and less the hold margin. Every setup
+three corners, plus the setup margin and less the hold margin, with the
+allowance for the partition's insertion above. Every setup
 share is largest in functional mode at SS. Setup budgets are shares of the
 period in each mode, and least delays are in ps in both modes.
 
@@ -615,14 +617,14 @@ period in each mode, and least delays are in ps in both modes.
    * - ``rst_n`` in
      - ``u_part6``
      - 20.3%
-     - 60% / 23.5%
+     - 60% / 25.5%
      - ``u_part5``, FF
      - 47.1 ps
      - 0 / 37 ps
    * - ``blk_`` in
      - ``u_part7``
      - 50.5%
-     - 60% / 53.5%
+     - 60% / 55.5%
      - ``u_part2``, FF
      - 47.2 ps
      - 0 / 37 ps
@@ -632,18 +634,18 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 43%
      - ``u_part3``, FF
      - 28.1 ps
-     - 0 / 18 ps
+     - 0 / 2 ps
    * - ``cfg_`` in
      - ``u_part7``
      - 46.8%
-     - 60% / 50%
+     - 60% / 52%
      - ``u_part3``, FF
      - 54.1 ps
      - 0 / 44 ps
    * - ``ext_gnt`` in
      - ``u_part4``
      - 23.0%
-     - 60% / 26%
+     - 60% / 28%
      - ``u_part2``, FF
      - 48.7 ps
      - 0 / 38 ps
@@ -653,18 +655,18 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 39.5%
      - ``u_part6``, SS
      - 15.5 ps
-     - 0 / 5 ps
+     - 0 / -11 ps
    * - ``pri_`` in
      - ``u_part6``
      - 31.6%
-     - 60% / 35%
+     - 60% / 37%
      - ``u_part1``, FF
      - 36.4 ps
      - 0 / 26 ps
    * - ``dcs_take`` in
      - ``u_part5``
      - 25.5%
-     - 60% / 28.5%
+     - 60% / 30.5%
      - ``u_part1``, FF
      - 43.0 ps
      - 0 / 33 ps
@@ -674,11 +676,11 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 49%
      - ``u_part7``, SS
      - 18.4 ps
-     - 0 / 8 ps
+     - 0 / -8 ps
    * - ``lms_ack`` in
      - ``u_part4``
      - 20.9%
-     - 60% / 24%
+     - 60% / 26%
      - ``u_part2``, FF
      - 46.7 ps
      - 0 / 36 ps
@@ -688,18 +690,18 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 38%
      - ``u_part7``, SS
      - 14.4 ps
-     - 0 / 4 ps
+     - 0 / -12 ps
    * - ``sts_`` out
      - ``u_part6``
      - 43.9%
      - 60% / 47%
      - ``u_part2``, FF
      - 20.3 ps
-     - 0 / 10 ps
+     - 0 / -6 ps
    * - ``scan_in`` in
      - ``u_part3``
      - 26.4%
-     - 60% / 29.5%
+     - 60% / 31.5%
      - ``u_part7``, FF
      - 48.2 ps
      - 0 / 38 ps
@@ -709,7 +711,7 @@ period in each mode, and least delays are in ps in both modes.
      - 30% / 23.5%
      - ``u_part2``, SS
      - 3.9 ps
-     - 0 / -7 ps
+     - 0 / -23 ps
 
 ``scan_en`` is held by case analysis in both modes and keeps the budgets of
 ``scan_in``. Shares are rounded up to the next half percent and least delays

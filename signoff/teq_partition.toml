@@ -47,71 +47,71 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = ["rst_n"]
-input_pct = [4.17, 23.5]
+input_pct = [4.17, 25.5]
 against = "mean"
 
 [[timing.port]]
 name = ["blk_data*", "blk_valid", "blk_start", "blk_cwords*", "blk_pass2", "blk_abort"]
-input_pct = [4.17, 53.5]
+input_pct = [4.17, 55.5]
 against = "mean"
 
 [[timing.port]]
 name = ["blk_room"]
-output_pct = [2.03, 43.0]
+output_pct = [0.23, 43.0]
 against = "mean"
 
 [[timing.port]]
 name = ["cfg_*"]
-input_pct = [4.96, 50.0]
+input_pct = [4.96, 52.0]
 against = "mean"
 
 [[timing.port]]
 name = ["ext_gnt"]
-input_pct = [4.28, 26.0]
+input_pct = [4.28, 28.0]
 against = "mean"
 
 [[timing.port]]
 name = ["ext_req", "ext_data*", "ext_valid", "ext_tag*"]
-output_pct = [0.57, 39.5]
+output_pct = [0.0, 39.5]
 against = "mean"
 
 [[timing.port]]
 name = ["pri_*"]
-input_pct = [2.93, 35.0]
+input_pct = [2.93, 37.0]
 against = "mean"
 
 [[timing.port]]
 name = ["dcs_take"]
-input_pct = [3.72, 28.5]
+input_pct = [3.72, 30.5]
 against = "mean"
 
 [[timing.port]]
 name = ["dcs_ready", "dcs_data*", "dcs_valid"]
-output_pct = [0.91, 49.0]
+output_pct = [0.0, 49.0]
 against = "mean"
 
 [[timing.port]]
 name = ["lms_ack"]
-input_pct = [4.06, 24.0]
+input_pct = [4.06, 26.0]
 against = "mean"
 
 [[timing.port]]
 name = ["lms_valid", "lms_data*"]
-output_pct = [0.46, 38.0]
+output_pct = [0.0, 38.0]
 against = "mean"
 
 [[timing.port]]
 name = ["sts_*"]
-output_pct = [1.13, 47.0]
+output_pct = [0.0, 47.0]
 against = "mean"
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
-input_pct = [4.28, 29.5]
+input_pct = [4.28, 31.5]
 against = "mean"
 
-# The scan outputs' least delay is -7 ps, below zero, so its share grows
-# towards zero in the longer shift period. Zero bounds it in both modes.
+# Least delays below zero on outputs grow towards zero as a share of the
+# longer shift period, so zero bounds them in both modes.
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0.0, 23.5]

@@ -158,6 +158,35 @@ order alone) gave 2,770 and 4,520 hold buffers, and at 624ab33 2,771 and
 after global route, where the tree is evened out, pads between 2,200 and
 3,700 buffers at the 5 ps margin although only a few ends miss hold.
 
+Two further attempts on the overflow were judged at global route on the
+H1 placement and not kept. Halving the spine's M6 straps (pitch 10.8 um in
+place of 5.4 um) freed M6 tracks along x, and the first route fell to 15
+tracks, but repair after global route brought it back to 61, all in the
+decoder lanes at the spine's centre, where setup repair resized 11,700 cells
+and inserted 2,700 buffers. A lower placement density at the top (0.45 in
+place of 0.60) spread the decoder and left 68 and 94 tracks, and with the
+thinner straps 33 and 54. The overflow follows the decoder lanes' own wiring
+and their repair, not the straps or the crowding of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt at the top
+     - First route
+     - After repair
+   * - H1 (M4 and M6 hold back a tenth)
+     - 35 tracks
+     - 61 tracks
+   * - M6 straps at 10.8 um
+     - 15 tracks
+     - 61 tracks
+   * - placement density 0.45
+     - 68 tracks
+     - 94 tracks
+   * - both
+     - 33 tracks
+     - 54 tracks
+
 Open
 ----
 

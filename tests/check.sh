@@ -1,60 +1,120 @@
 #!/bin/bash
-# Runs every check of a landing in turn and ends with one line of counts.
-# A step passes only on exit status 0; its log is build/check/NAME.log.
+# Runs every check of a landing and ends with one line of counts. Steps that
+# do not depend on each other run side by side in three lanes: simulation,
+# coverage and mutants, and the flow with the checks on its layouts. A step
+# passes only on exit status 0; its log is build/check/NAME.log.
 set -u
 cd "$(dirname "$0")/.."
 out=build/check
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+lanes="$out/lanes"
+mkdir -p "$lanes"
+
+# cores: the flow takes 8 threads, each sign-off run below the rest
+jobs=3
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" > "$lanes/$name"
         echo "pass  $name  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 15 "$out/$name.log" | sed 's/^/      /'
+        echo "FAIL $((SECONDS - start))" > "$lanes/$name"
+        echo "FAIL  $name  ($((SECONDS - start)) s)"
     fi
 }
 
+# steps that run together, each in the background, then wait for all
+together() {
+    local pids=""
+    local entry
+    for entry in "$@"; do
+        eval "step $entry" &
+        pids="$pids $!"
+    done
+    wait $pids
+}
+
 # specification, bench, unit benches and the reset check
-step lock signoff lock
-step bench_top signoff run signoff/zigzag_teq.toml --only lock,design,bench --out "$out/bench_top"
-step bench_partition signoff run signoff/teq_partition.toml --only lock,design,bench --out "$out/bench_partition"
-step unit_benches make -s unit
-step four_state make -s fourstate
+simulation_lane() {
+    step lock signoff lock
+    together \
+        "bench_top signoff run signoff/zigzag_teq.toml --only lock,design,bench -j $jobs --out $out/bench_top" \
+        "bench_partition signoff run signoff/teq_partition.toml --only lock,design,bench -j $jobs --out $out/bench_partition" \
+        "unit_benches make -s unit" \
+        "four_state make -s fourstate"
+    step faults_simulation make -s fourstate-fault unit-fault
+}
 
-# flow at full size through detailed routing, both levels
-step flow_partition make -s partition-final
-step flow_top make -s top-final
-step early_partition signoff run signoff/teq_partition.toml --early build/flow/teq_partition/6_placed.def --out "$out/early_partition"
-step early_top signoff run signoff/zigzag_teq.toml --early build/flow/zigzag_teq/6_placed.def --out "$out/early_top"
-step layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack,sdc,constrained --out "$out/layout_partition"
-step layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack,sdc,constrained --out "$out/layout_top"
-step floorplan make -s check-floorplan
-step flat_timing make -s flat-timing FLAT_PART="$out/layout_partition" FLAT_TOP="$out/layout_top" FLAT_OUT="$out/flat"
-step clock_tree make -s clock-tree CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" CLOCK_TREE_OUT="$out/clock_tree"
-step scan_shift make -s scanshift
-step equivalence make -s equivalence
+# coverage and mutants of both levels
+mutants_lane() {
+    together \
+        "mutants_top signoff run signoff/zigzag_teq.toml --only coverage,mutants -j $jobs --out $out/mutants_top" \
+        "mutants_partition signoff run signoff/teq_partition.toml --only coverage,mutants -j $jobs --out $out/mutants_partition"
+}
 
-# each own check fails on its damaged inputs
-step faults_layout make -s check-floorplan-faults
-step faults_clock_tree env CLOCK_TREE_PART="$out/layout_partition" CLOCK_TREE_TOP="$out/layout_top" \
-    CLOCK_TREE_OUT="$out/clock_tree" make -s clock-tree-faults
-step faults_simulation make -s fourstate-fault scanshift-fault unit-fault
-step faults_equivalence make -s equivalence-fault
+# flow at full size through detailed routing, both levels, and the checks
+# on its layouts
+flow_lane() {
+    step flow_partition make -s partition-final
+    step flow_top make -s top-final
 
-# coverage and mutants last, because they take longest
-step mutants signoff run signoff/zigzag_teq.toml --only coverage,mutants --out "$out/mutants"
+    together \
+        "early_partition signoff run signoff/teq_partition.toml --early build/flow/teq_partition/6_placed.def -j $jobs --out $out/early_partition" \
+        "early_top signoff run signoff/zigzag_teq.toml --early build/flow/zigzag_teq/6_placed.def -j $jobs --out $out/early_top" \
+        "layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack,sdc,constrained -j $jobs --out $out/layout_partition" \
+        "layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack,sdc,constrained -j $jobs --out $out/layout_top" \
+        "floorplan make -s check-floorplan" \
+        "scan_shift make -s scanshift"
+
+    together \
+        "flat_timing make -s flat-timing FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
+        "clock_tree make -s clock-tree CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree" \
+        "equivalence make -s equivalence" \
+        "faults_layout make -s check-floorplan-faults" \
+        "faults_scan_shift make -s scanshift-fault"
+
+    # each own check fails on its damaged inputs
+    together \
+        "faults_clock_tree env CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree make -s clock-tree-faults" \
+        "faults_equivalence make -s equivalence-fault"
+}
+
+start=$SECONDS
+simulation_lane &
+simulation=$!
+mutants_lane &
+mutants=$!
+flow_lane &
+flow=$!
+wait $simulation $mutants $flow
+
+# summary in a fixed order, with the last lines of each failure
+order="lock bench_top bench_partition unit_benches four_state flow_partition flow_top
+  early_partition early_top layout_partition layout_top floorplan flat_timing clock_tree
+  scan_shift equivalence faults_layout faults_clock_tree faults_simulation faults_scan_shift
+  faults_equivalence
+  mutants_top mutants_partition"
+passed=0
+failed=0
+failures=""
+echo
+for name in $order; do
+    result=$(cat "$lanes/$name" 2> /dev/null || echo "FAIL not run")
+    if [ "${result%% *}" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name, last lines of $out/$name.log:"
+        tail -n 15 "$out/$name.log" 2> /dev/null | sed 's/^/      /'
+    fi
+done
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]

@@ -5,8 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. The table keeps each fault, its fix and the test
 or run that covers it. Rows R1 to R9 come from the review of the first plan,
-rows C1 to C5 from a second reading of the same plan, and rows N1 to N15 from
-the review of the revised plan.
+rows C1 to C5 from a second reading of the same plan, rows N1 to N15 from
+the review of the revised plan, and row S1 from a review of the design after
+RTL freeze.
+
+The fix of S1 is the one change to the RTL after freeze, and S1 is its
+reason. It touches only the top's status unit and its wiring, so the
+partition's outline, RTL, layout and views stay as they were.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +167,8 @@ the review of the revised plan.
      - minor
      - No change. The distributor's input register adds one cycle, so cycle 6 is the first accepted.
      - Reset run with beats in cycles 5 and 6.
+   * - S1
+     - Status events unseen. Of the partition's ``sts_event``, bits 0 and 2 reached no register or port at the top, and bit 3 (a protocol error at a partition port) was seen only by a simulation assertion. An integrator could not read any of them on the status link, and their port registers on the spine drove nothing.
+     - moderate
+     - Three read-only counters at the top, summed over partitions like ``PASS2_STALLS``: ``BLK_FINISHED`` (0x3B), ``SAMPLE_WAITS`` (0x3C) and ``PORT_ERRORS`` (0x3D), with their counting rules in the interface document. No partition port changes.
+     - Workload, lengths, seams, reset and status runs read the counters: ``BLK_FINISHED`` against the blocks on the link, ``SAMPLE_WAITS`` 0 before any block and within its bounds after, ``PORT_ERRORS`` 0. The status run reads 0x3E as the first unmapped address.

@@ -241,11 +241,50 @@ at 2^16 and are cleared by reset only.
      - ``CFG_ERRORS``
      - 0
      - invalid configuration packets and unanswered reads
+   * - 0x3B
+     - ``BLK_FINISHED``
+     - 0
+     - blocks whose decisions entered a partition's readout buffer, summed over partitions
+   * - 0x3C
+     - ``SAMPLE_WAITS``
+     - 0
+     - cycles in which an engine of a partition waited for samples in a pass, summed over partitions
+   * - 0x3D
+     - ``PORT_ERRORS``
+     - 0
+     - protocol errors at partition ports, summed over partitions
 
 Taps reset to 32 at ``TAP7`` and 0 elsewhere, a pass-through prefilter.
 Registers 0x00 to 0x26 are read and written. A read of ``TAPk`` returns the
 tap in use by the adapter (plan, "LMS adapter"). Registers from 0x30 are read
 only. Coefficients are two's complement.
+
+Partition event counters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BLK_FINISHED``, ``PASS2_STALLS``, ``SAMPLE_WAITS`` and ``PORT_ERRORS``
+count the pulses of ``sts_event`` bits 0, 1, 2 and 3 of the eight partitions
+(section "Status events" below). In every cycle each of them adds the number
+of partitions whose bit pulses, from 0 to 8, so one count is one cycle of one
+partition however many of its engines caused the pulse.
+
+Every delivered block counts once in ``BLK_FINISHED``, before its first beat
+is on the decision link, and a dropped or aborted block never counts. A read
+whose configuration beat arrives after that first beat includes the block.
+Once every block received since reset has left on the decision link,
+``BLK_FINISHED`` and ``BLK_DELIVERED`` read the same value.
+
+An engine waits for samples for at least one cycle at the start of pass one
+of every block, because it reads the first sample word of the block only once
+it has taken the block. Beyond that, how many cycles an engine waits depends
+on timing and is free. A partition adds nothing to ``SAMPLE_WAITS`` before
+the last beat of its first block since reset has arrived on the sample link.
+A read whose configuration beat arrives after the first beat of a delivered
+block includes at least one count of that block's partition.
+
+The top never sends a partition a transfer that its ports call a protocol
+error, so ``PORT_ERRORS`` reads 0 in operation. A value above 0 shows a fault
+of the chip.
 
 Timing of configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +459,9 @@ bit 0           a block's decisions entered the readout buffer
 bit 1           an engine spent the cycle in pass two waiting for priors
                 (one pulse a cycle however many engines wait)
 bit 2           an engine spent the cycle waiting for samples in a pass
-bit 3           protocol error at a partition port
+                (one pulse a cycle however many engines wait)
+bit 3           protocol error at a partition port (one pulse a cycle
+                however many ports see one)
 =============== ===============================================================
 
 Requests that meet
@@ -454,5 +495,7 @@ Requests that meet
      - round robin among partitions
    * - a status read in the cycle after an event that it counts
      - the order is free
+   * - a read of ``BLK_FINISHED`` or ``SAMPLE_WAITS`` while blocks are in the partitions
+     - the value lies within the bounds of section "Partition event counters"
    * - a block's first beat in the cycle in which its engine frees a slot
      - the order is free: accepted or dropped

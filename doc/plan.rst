@@ -294,7 +294,8 @@ distributor        top       Parses the sample link, counts frames and blocks,
                              fate of every block in order.
 config, status     top       Holds the registers, sends writes to the
                              partitions on the configuration bus, counts the
-                             status events and answers status reads.
+                             top's events and all four status events of the
+                             partitions, and answers status reads.
 inner decoder      top       Three lanes and an arbiter. A ready codeword is
                              counted by partition. The arbiter grants a lane's
                              next codeword at least six cycles before its

@@ -15,6 +15,9 @@ module teq_config_status (
   input  wire [1:0]   ev_idle,
   input  wire         ev_lms,
   input  wire [7:0]   sts_stall,
+  input  wire [7:0]   sts_finished,
+  input  wire [7:0]   sts_wait,
+  input  wire [7:0]   sts_error,
   input  wire [39:0]  sts_turnaround,
   input  wire [119:0] taps,
   input  wire         offer_valid,
@@ -47,6 +50,9 @@ module teq_config_status (
   reg         in_delivered;
   reg         in_sent;
   reg [7:0]   in_stall;
+  reg [7:0]   in_finished;
+  reg [7:0]   in_wait;
+  reg [7:0]   in_error;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -58,6 +64,9 @@ module teq_config_status (
       in_delivered <= 1'b0;
       in_sent <= 1'b0;
       in_stall <= 8'd0;
+      in_finished <= 8'd0;
+      in_wait <= 8'd0;
+      in_error <= 8'd0;
     end else begin
       in_valid <= msg_valid;
       in_frame <= ev_frame;
@@ -67,6 +76,9 @@ module teq_config_status (
       in_delivered <= ev_delivered;
       in_sent <= reply_sent;
       in_stall <= sts_stall;
+      in_finished <= sts_finished;
+      in_wait <= sts_wait;
+      in_error <= sts_error;
     end
   end
 
@@ -80,7 +92,7 @@ module teq_config_status (
   wire is_tap = in_addr[5:4] == 2'b01 && in_addr[3:0] != 4'hf;
   wire is_target = in_addr[5:4] == 2'b10 && in_addr[3:0] <= 4'h6;
   wire is_control = in_addr <= 6'h02;
-  wire is_counter = in_addr[5:4] == 2'b11 && in_addr[3:0] <= 4'ha;
+  wire is_counter = in_addr[5:4] == 2'b11 && in_addr[3:0] <= 4'hd;
   wire writable = is_control || is_tap || is_target;
   wire readable = writable || is_counter;
   wire do_write = in_valid && in_opcode == 4'd1 && writable;
@@ -158,15 +170,27 @@ module teq_config_status (
   reg [15:0] pass2_stalls;
   reg [15:0] lms_updates;
   reg [15:0] cfg_errors;
+  reg [15:0] blk_finished;
+  reg [15:0] sample_waits;
+  reg [15:0] port_errors;
 
   reg [3:0] stall_sum;
+  reg [3:0] finished_sum;
+  reg [3:0] wait_sum;
+  reg [3:0] error_sum;
   reg [4:0] worst;
 
   always @(*) begin
     stall_sum = 4'd0;
+    finished_sum = 4'd0;
+    wait_sum = 4'd0;
+    error_sum = 4'd0;
     worst = 5'd0;
     for (k = 0; k < 8; k = k + 1) begin
       stall_sum = stall_sum + {3'd0, in_stall[k]};
+      finished_sum = finished_sum + {3'd0, in_finished[k]};
+      wait_sum = wait_sum + {3'd0, in_wait[k]};
+      error_sum = error_sum + {3'd0, in_error[k]};
       if (sts_turnaround[5*k+:5] > worst)
         worst = sts_turnaround[5*k+:5];
     end
@@ -185,6 +209,9 @@ module teq_config_status (
       pass2_stalls <= 16'd0;
       lms_updates <= 16'd0;
       cfg_errors <= 16'd0;
+      blk_finished <= 16'd0;
+      sample_waits <= 16'd0;
+      port_errors <= 16'd0;
       waiting <= 4'd0;
     end else begin
       delivered <= delivered + {15'd0, in_delivered};
@@ -198,6 +225,9 @@ module teq_config_status (
       pass2_stalls <= pass2_stalls + {12'd0, stall_sum};
       lms_updates <= lms_updates + {15'd0, ev_lms};
       cfg_errors <= cfg_errors + {15'd0, error};
+      blk_finished <= blk_finished + {12'd0, finished_sum};
+      sample_waits <= sample_waits + {12'd0, wait_sum};
+      port_errors <= port_errors + {12'd0, error_sum};
       waiting <= waiting + {3'd0, answer} - {3'd0, in_sent};
     end
   end
@@ -229,6 +259,9 @@ module teq_config_status (
         6'h38: value = pass2_stalls;
         6'h39: value = lms_updates;
         6'h3a: value = cfg_errors;
+        6'h3b: value = blk_finished;
+        6'h3c: value = sample_waits;
+        6'h3d: value = port_errors;
         default: value = 16'd0;
       endcase
   end

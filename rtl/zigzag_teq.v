@@ -199,10 +199,16 @@ module zigzag_teq (
   wire        reply_sent;
   wire        ev_delivered;
   wire [7:0]  stall;
+  wire [7:0]  finished;
+  wire [7:0]  sample_wait;
+  wire [7:0]  port_error;
 
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_stall
+      assign finished[c] = spine_sts_event[4*c];
       assign stall[c] = spine_sts_event[4*c+1];
+      assign sample_wait[c] = spine_sts_event[4*c+2];
+      assign port_error[c] = spine_sts_event[4*c+3];
     end
   endgenerate
 
@@ -223,6 +229,9 @@ module zigzag_teq (
     .ev_idle        (ev_idle),
     .ev_lms         (ev_lms),
     .sts_stall      (stall),
+    .sts_finished   (finished),
+    .sts_wait       (sample_wait),
+    .sts_error      (port_error),
     .sts_turnaround (spine_sts_turnaround),
     .taps           (taps),
     .offer_valid    (offer_valid),

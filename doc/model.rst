@@ -81,8 +81,13 @@ the RTL must follow it.
   tap while LMS is enabled, so the flags change nothing that it computes.
 * A write stores only the register's field, and a read returns the field with
   zeros above it, so a ``TAPk`` of -13 reads as 0x00F3.
-* Writes to 0x30 to 0x3A and to unmapped addresses count in ``CFG_ERRORS``.
-  Unmapped addresses are 0x03 to 0x0F, 0x1F, 0x27 to 0x2F and 0x3B to 0x3F.
+* ``BLK_FINISHED`` is given the value of ``BLK_DELIVERED`` wherever that one
+  is given, and ``PORT_ERRORS`` is always 0. ``SAMPLE_WAITS`` is given as a
+  range: at least one count for each partition with a block surely in pass
+  one, and at most one a cycle for each partition from its first block's last
+  beat.
+* Writes to 0x30 to 0x3D and to unmapped addresses count in ``CFG_ERRORS``.
+  Unmapped addresses are 0x03 to 0x0F, 0x1F, 0x27 to 0x2F, 0x3E and 0x3F.
 * The adapter's accumulators start at 64 times the reset taps.
 * A ``CTRL`` or ``FRAME_BLOCKS`` write acts at the next frame start even when
   that start is in the very next cycle.
@@ -135,7 +140,7 @@ A counter is given a value only when it is settled. ``BLK_DELIVERED``,
 ``BLK_DROPPED`` and ``SYNDROME_FAILS`` are given one only when no earlier
 block is ``A`` and every finished block has surely been delivered.
 ``TURNAROUND_MAX``, ``DECODER_IDLE``, ``PASS2_STALLS`` and ``LMS_UPDATES``
-are never predicted. A block that began within 16 cycles of a tap or target
+are never predicted, and ``SAMPLE_WAITS`` only within the range above. A block that began within 16 cycles of a tap or target
 write, or that may still wait for its engine when the write arrives, is
 computed with every set it may use, and the generator fails unless all of
 them give the same decisions.
@@ -156,24 +161,25 @@ The table below was made by ``python3 model/gen_cases.py --out tests/cases``
 ======== ====== ======================== =======================================
 Case     Cycles Blocks                   Content
 ======== ====== ======================== =======================================
-workload 3606   56 D                     7.0 samples a cycle (7 beats in 16
+workload 3609   56 D                     7.0 samples a cycle (7 beats in 16
                                          cycles, 6.9 net symbols against a
                                          capacity of 7.1), frames of 8 blocks
                                          of 4 codewords, final counters
-lengths  3723   160 D, 24 A              1 codeword without pass two, then 2, 3
+lengths  3786   160 D, 24 A              1 codeword without pass two, then 2, 3
                                          and 4 codewords, each back to back
-seams    2360   30 D, 11 E (50 erased    frames of 1, 2, 3 and 8 blocks, early
+seams    2362   30 D, 11 E (50 erased    frames of 1, 2, 3 and 8 blocks, early
                 beats, 4 blocks with     frame starts after 0, 1 and several
                 none)                    net beats, stray and type-3 beats
-reset    2770   46 D                     two resets of 8 cycles in traffic,
+reset    2775   46 D                     two resets of 8 cycles in traffic,
                                          beats in and just after the ignored
                                          window
 config   1180   28 D                     pass enable, length, taps and target
                                          between frames and inside a frame
-status   3132   28 D                     status replies, unmapped and
+status   3180   28 D                     status replies, unmapped and
                                          read-only addresses, invalid opcodes,
                                          eight reads back to back, a frame
-                                         misaligned by 5 symbols
+                                         misaligned by 5 symbols, partition
+                                         event counters before any block
 lms      2518   112 T                    adaptation from pass-through taps
 ======== ====== ======================== =======================================
 

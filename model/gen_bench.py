@@ -180,6 +180,8 @@ def transmitted_beats(symbols, cwords):
 
 
 def reply_line(address, value, check):
+    if check is None and isinstance(value, tuple):
+        check = value
     if check is None:
         return "S %02x %s" % (address, "xxxx" if value is None else "%04x" % value)
     if check[0] == "N":
@@ -275,7 +277,8 @@ def case_workload(out, rng):
     model = link.run(stim.events)
     stim.idle_until(last_delivery(model) + link.SETTLE + 1)
     for name in ("BLK_DELIVERED", "BLK_DROPPED", "TURNAROUND_MAX", "DECODER_IDLE",
-                 "PASS2_STALLS", "SYNDROME_FAILS", "FRAMES"):
+                 "PASS2_STALLS", "SYNDROME_FAILS", "FRAMES", "BLK_FINISHED", "SAMPLE_WAITS",
+                 "PORT_ERRORS"):
         stim.read(STATUS[name])
     stim.end(4000)
     count, period = WORKLOAD_PACE
@@ -343,6 +346,8 @@ def case_lengths(out, rng):
             stim.frame(cwords, 8)
     stim.idle(40)
     status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "BLK_ABORTED", "FRAMES", "CFG_ERRORS"))
+    stim.idle(READ_GAP)
+    status_reads(stim, ("BLK_FINISHED", "SAMPLE_WAITS", "PORT_ERRORS"))
     stim.end(6000)
     comments = ["lengths: sections of 1 codeword with pass two off and of 2, 3 and 4",
                 "codewords with both passes, each fed back to back; in the last section",
@@ -408,7 +413,8 @@ def case_seams(out, rng):
     stim.idle(40)
     status_reads(stim, ("BLK_ABORTED", "FRAMES", "STRAY_BEATS", "CFG_ERRORS"))
     stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
-    status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS"))
+    status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS", "BLK_FINISHED",
+                        "PORT_ERRORS"))
     stim.end(3000)
     comments = ["seams: frames of 1, 2, 3 and 8 blocks, early frame starts, stray and",
                 "type-3 beats, configuration beats inside frames"]
@@ -449,6 +455,7 @@ def case_reset(out, rng):
     stim.idle(5)
     stim.beat(0, stim.samples_word())
     stim.read(STATUS["STRAY_BEATS"])
+    status_reads(stim, ("BLK_FINISHED", "SAMPLE_WAITS"))
     stim.idle(20)
     stim.taps(taps, target)
     stim.idle(40)
@@ -458,7 +465,8 @@ def case_reset(out, rng):
     stim.pace = None
     model = link.run(stim.events)
     stim.idle_until(last_delivery(model) + link.SETTLE + 1)
-    status_reads(stim, ("BLK_DELIVERED", "FRAMES", "STRAY_BEATS", "CFG_ERRORS"))
+    status_reads(stim, ("BLK_DELIVERED", "FRAMES", "STRAY_BEATS", "CFG_ERRORS", "BLK_FINISHED",
+                        "SAMPLE_WAITS", "PORT_ERRORS"))
     stim.end(3000)
     comments = ["reset: two resets of 8 cycles in mid-traffic, beats in the ignored window",
                 "and in the first accepted cycle"]
@@ -533,6 +541,9 @@ def case_status(out, rng):
     stim.taps(taps, target)
     stim.write(FRAME_BLOCKS, 4)
     stim.idle(40)
+    stim.comment("counters of partition events before any block")
+    status_reads(stim, ("BLK_FINISHED", "SAMPLE_WAITS", "PORT_ERRORS"))
+    stim.idle(40)
     stim.pace = WORKLOAD_PACE
     stim.comment("reads and writes with data in the ignored fields, inside frames while")
     stim.comment("decisions stream out")
@@ -548,11 +559,13 @@ def case_status(out, rng):
          20: lambda: stim.write(STATUS["BLK_DELIVERED"], 0x1111),
          24: lambda: stim.write(0x05, 0x2222),
          28: lambda: stim.write(0x1F, 0x0033),
-         32: lambda: stim.write(0x3F, 0x0044)},
+         32: lambda: stim.write(0x3F, 0x0044),
+         36: lambda: stim.write(STATUS["PORT_ERRORS"], 0x0066)},
         {6: lambda: stim.read(0x03), 7: lambda: stim.read(0x1F), 8: lambda: stim.read(0x27),
-         9: lambda: stim.read(0x3B), 10: lambda: stim.read(0x2F)},
+         9: lambda: stim.read(0x3E), 10: lambda: stim.read(0x2F)},
         {1: lambda: stim.read(STATUS["CFG_ERRORS"]), 2: lambda: stim.read(STATUS["STRAY_BEATS"]),
-         3: lambda: stim.read(STATUS["PASS2_STALLS"])},
+         3: lambda: stim.read(STATUS["PASS2_STALLS"]), 4: lambda: stim.read(STATUS["SAMPLE_WAITS"]),
+         5: lambda: stim.read(STATUS["PORT_ERRORS"]), 6: lambda: stim.read(STATUS["BLK_FINISHED"])},
     ]
     for inserts in plan:
         stim.frame(4, 4, inserts=inserts)
@@ -576,7 +589,7 @@ def case_status(out, rng):
     stim.pace = None
     model = link.run(stim.events)
     stim.idle_until(last_delivery(model) + link.SETTLE + 1)
-    status_reads(stim, ("SYNDROME_FAILS", "BLK_DELIVERED"))
+    status_reads(stim, ("SYNDROME_FAILS", "BLK_DELIVERED", "BLK_FINISHED", "SAMPLE_WAITS", "PORT_ERRORS"))
     stim.end(3000)
     comments = ["status: reads while blocks stream, register and unmapped reads, invalid",
                 "opcodes, writes to read-only and unmapped addresses, a burst of eight reads,",

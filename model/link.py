@@ -18,7 +18,8 @@ WRITABLE = set(range(0x00, 0x03)) | set(range(0x10, 0x1F)) | set(range(0x20, 0x2
 COUNTERS = {0x30: "BLK_DELIVERED", 0x31: "BLK_DROPPED", 0x32: "BLK_ABORTED", 0x33: "FRAMES",
             0x34: "SYNDROME_FAILS", 0x35: "STRAY_BEATS", 0x36: "TURNAROUND_MAX",
             0x37: "DECODER_IDLE", 0x38: "PASS2_STALLS", 0x39: "LMS_UPDATES",
-            0x3A: "CFG_ERRORS"}
+            0x3A: "CFG_ERRORS", 0x3B: "BLK_FINISHED", 0x3C: "SAMPLE_WAITS",
+            0x3D: "PORT_ERRORS"}
 FIELD_MASK = {0x00: 0xF, 0x01: 0xFF, 0x02: 0xF, 0x20: 0x3F}
 for _k in range(15):
     FIELD_MASK[0x10 + _k] = 0xFF
@@ -171,6 +172,10 @@ class Link:
 
     def counter_value(self, name, cycle):
         settled = cycle - self.changed[name] > SETTLE
+        if name == "PORT_ERRORS":
+            return 0
+        if name == "SAMPLE_WAITS":
+            return self.wait_range(cycle)
         if name == "BLK_ABORTED" and self.abort_unsure:
             return None
         if name in ("FRAMES", "BLK_ABORTED", "STRAY_BEATS", "CFG_ERRORS"):
@@ -185,7 +190,7 @@ class Link:
         finished = [b for b in done if b.state == "complete"]
         if any(b.latest_out is None or b.latest_out + SETTLE > cycle for b in finished):
             return None
-        if name == "BLK_DELIVERED":
+        if name in ("BLK_DELIVERED", "BLK_FINISHED"):
             return len(finished) & 0xFFFF
         if name == "SYNDROME_FAILS":
             total = 0
@@ -198,6 +203,22 @@ class Link:
                     total += fails
             return total & 0xFFFF
         return None
+
+    def wait_range(self, cycle):
+        """SAMPLE_WAITS as ("N", low, high): at least one count for every
+        partition with a block surely in pass one, at most one a cycle for
+        every partition from its first block's last beat"""
+        started = set(b.partition for b in self.blocks if b.state == "complete" and b.mode == "D"
+                      and b.latest_start is not None and b.latest_start + SETTLE < cycle)
+        high = 0
+        for partition in range(PARTITIONS):
+            lasts = [b.last for b in self.blocks if b.partition == partition and b.state == "complete"
+                     and b.last < cycle]
+            if lasts:
+                high += cycle - min(lasts)
+        if high > 0xFFFF:
+            return None
+        return ("N", len(started), high)
 
     # frames and blocks
 

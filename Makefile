@@ -237,15 +237,17 @@ include checks/checks.mk
 include tools/own_checks.mk
 include tools/equivalence.mk
 include tools/unit.mk
+include flow/handoff.mk
 
 # every level from a clean build to GDS, then the sign-off command at each
-# level, partition first, and the project's own checks
+# level, partition first, the hand-off views read back, and the project's
+# own checks
 .PHONY: signoff test
 signoff: partition-final top-final
 	@status=0; \
 	signoff run signoff/teq_partition.toml || status=1; \
 	signoff run signoff/zigzag_teq.toml || status=1; \
-	for check in flat-timing clock-tree ir-sum check-floorplan fourstate scanshift equivalence unit; do \
+	for check in handoff handoff-check flat-timing clock-tree ir-sum check-floorplan fourstate scanshift equivalence unit; do \
 	  $(MAKE) -s $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,120 @@
+HANDOFF ?= build/handoff
+HANDOFF_LOGS ?= build/handoff_logs
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_MODES ?= func shift
+HANDOFF_PART := $(HANDOFF)/teq_partition
+HANDOFF_TOP := $(HANDOFF)/zigzag_teq
+LIBERTY_NAMES := slow typical fast
+LIBERTY_CORNER_slow := SS
+LIBERTY_CORNER_typical := TT
+LIBERTY_CORNER_fast := FF
+
+HANDOFF_FILES := $(HANDOFF_PART)/teq_partition.gds $(HANDOFF_TOP)/zigzag_teq.gds \
+  $(HANDOFF_PART)/teq_partition.lef $(foreach name,$(LIBERTY_NAMES),$(HANDOFF_PART)/teq_partition_$(name).lib) \
+  $(foreach level,teq_partition zigzag_teq,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(corner).spef \
+      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).sdc))
+
+.PHONY: handoff handoff-check handoff-faults
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# the manifest is written afresh on every call, since the commit and the
+# state of the tree can change without any view changing
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/manifest.py FORCE
+	python3 flow/manifest.py --root $(HANDOFF) --out $@ $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
+
+# layouts, abstract and timing views as the flow wrote them
+$(HANDOFF_PART)/teq_partition.gds: $(PART)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_TOP)/zigzag_teq.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_PART)/teq_partition.lef: $(PART)/teq_partition.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_PART)/teq_partition_%.lib: $(PART)/teq_partition_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlists from the final databases, with and without supplies
+$(HANDOFF_PART)/teq_partition.v $(HANDOFF_PART)/teq_partition.pg.v &: $(PART)/final.odb flow/handoff_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	DB_IN=$< OUT=$(HANDOFF_PART)/teq_partition.v OUT_SUPPLY=$(HANDOFF_PART)/teq_partition.pg.v \
+	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist_teq_partition.log)
+$(HANDOFF_TOP)/zigzag_teq.v $(HANDOFF_TOP)/zigzag_teq.pg.v &: $(TOP)/final.odb flow/handoff_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	DB_IN=$< OUT=$(HANDOFF_TOP)/zigzag_teq.v OUT_SUPPLY=$(HANDOFF_TOP)/zigzag_teq.pg.v \
+	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist_zigzag_teq.log)
+
+# parasitics as the sign-off run extracted them
+$(HANDOFF_PART)/teq_partition.%.spef: $(HANDOFF_SIGNOFF)/teq_partition/parasitics/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_TOP)/zigzag_teq.%.spef: $(HANDOFF_SIGNOFF)/zigzag_teq/parasitics/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints of each level, mode and corner as plain SDC, written from
+# the final database with its extracted wires, and of each mode with the
+# reference pins kept. The top is timed against the partition's views of
+# the same corner.
+TOP_VIEWS := $(foreach name,$(LIBERTY_NAMES),$(HANDOFF_PART)/teq_partition_$(name).lib)
+
+# $(call handoff_sdc,level,mode,corner,sdc,prerequisites,settings)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),$(HANDOFF)/$(1)/$(1).$(2).sdc) &: $(BUILD)/$(1)/final.odb $(4) \
+  $(HANDOFF)/$(1)/$(1).$(3).spef flow/handoff_sdc.tcl $(5)
+	@mkdir -p $(HANDOFF_LOGS)
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) DB_IN=$(BUILD)/$(1)/final.odb SDC=$(4) SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
+	  OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),REFERENCE_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc) \
+	  FIGURES=$(HANDOFF_LOGS)/$(1).$(2).$(3).slack $(6) \
+	  $$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1).$(2).$(3).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,teq_partition,$(mode),$(corner),$(PART_SDC),,)) \
+  $(eval $(call handoff_sdc,zigzag_teq,$(mode),$(corner),$(TOP_SDC),$(TOP_VIEWS),PARTITION_VIEWS=$(HANDOFF_PART)/teq_partition))))
+
+# Read-back: each view once in the layout tool, as a chip team would read
+# it. A view fails on a warning while it is read, on a missing file and on
+# the session's own checks.
+HANDOFF_CHECK_FILES ?= $(HANDOFF)
+HANDOFF_CHECK_LOGS ?= $(HANDOFF_LOGS)/check
+HANDOFF_TOP_DEF ?= $(TOP)/final.def
+
+# $(call readback,view,level,file,log,settings,inputs)
+readback = { $(5) LEVEL=$(2) VIEW=$(1) FILE=$(3) INPUTS="$(6)" $(call layout,flow/handoff_check.tcl,$(4)); code=$$?; \
+  grep -E '^(pass|FAIL|slack) ' $(4); \
+  if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(4); then echo "FAIL $(2) $(1) $(notdir $(3)): exit status $$code, log $(4)"; fi; \
+  warnings=$$(sed -n '/^view begin$$/,/^view end$$/p' $(4) | grep -c -E '^\[(WARNING|ERROR)'); \
+  if [ $$warnings -ne 0 ]; then sed -n '/^view begin$$/,/^view end$$/p' $(4) | grep -m 3 -E '^\[(WARNING|ERROR)'; \
+    echo "FAIL $(2) $(1) $(notdir $(3)): $$warnings warnings, log $(4)"; code=1; fi; \
+  [ $$code -eq 0 ] && grep -q '^pass ' $(4); }
+
+CHECK_PART := $(HANDOFF_CHECK_FILES)/teq_partition
+CHECK_TOP := $(HANDOFF_CHECK_FILES)/zigzag_teq
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_LOGS); status=0; \
+	echo "checksums"; \
+	if ! (cd $(HANDOFF_CHECK_FILES) && awk '$$1 !~ /^#/ && NF >= 2 && $$1 != "sha256" { print $$1 "  " $$2 }' MANIFEST.txt | sha256sum --check --quiet --strict); then \
+	  echo "FAIL manifest: a file is missing or differs"; status=1; fi; \
+	$(call readback,lef,teq_partition,$(CHECK_PART)/teq_partition.lef,$(HANDOFF_CHECK_LOGS)/lef.log,CORNER=TT PARTITION_LEF=$(CHECK_PART)/teq_partition.lef LIBERTY=$(CHECK_PART)/teq_partition_typical.lib DEF=$(HANDOFF_TOP_DEF),$(CHECK_PART)/teq_partition_typical.lib $(HANDOFF_TOP_DEF)) || status=1; \
+	$(foreach name,$(LIBERTY_NAMES),$(call readback,liberty,teq_partition,$(CHECK_PART)/teq_partition_$(name).lib,$(HANDOFF_CHECK_LOGS)/liberty_$(name).log,CORNER=$(LIBERTY_CORNER_$(name)) PARTITION_LEF=$(CHECK_PART)/teq_partition.lef,$(CHECK_PART)/teq_partition.lef) || status=1;) \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call readback,spef,teq_partition,$(CHECK_PART)/teq_partition.$(corner).spef,$(HANDOFF_CHECK_LOGS)/spef_teq_partition.$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_PART)/teq_partition.v,$(CHECK_PART)/teq_partition.v) || status=1; \
+	  $(call readback,spef,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(corner).spef,$(HANDOFF_CHECK_LOGS)/spef_zigzag_teq.$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_TOP)/zigzag_teq.v PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition,$(CHECK_TOP)/zigzag_teq.v $(CHECK_PART)/teq_partition.lef) || status=1; \
+	  $(foreach mode,$(HANDOFF_MODES), \
+	    $(call readback,sdc,teq_partition,$(CHECK_PART)/teq_partition.$(mode).$(corner).sdc,$(HANDOFF_CHECK_LOGS)/sdc_teq_partition.$(mode).$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_PART)/teq_partition.v SPEF=$(CHECK_PART)/teq_partition.$(corner).spef FIGURES=$(HANDOFF_LOGS)/teq_partition.$(mode).$(corner).slack,$(CHECK_PART)/teq_partition.v $(CHECK_PART)/teq_partition.$(corner).spef $(HANDOFF_LOGS)/teq_partition.$(mode).$(corner).slack) || status=1; \
+	    $(call readback,sdc,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(mode).$(corner).sdc,$(HANDOFF_CHECK_LOGS)/sdc_zigzag_teq.$(mode).$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_TOP)/zigzag_teq.v SPEF=$(CHECK_TOP)/zigzag_teq.$(corner).spef PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition FIGURES=$(HANDOFF_LOGS)/zigzag_teq.$(mode).$(corner).slack,$(CHECK_TOP)/zigzag_teq.v $(CHECK_TOP)/zigzag_teq.$(corner).spef $(CHECK_PART)/teq_partition.lef $(HANDOFF_LOGS)/zigzag_teq.$(mode).$(corner).slack) || status=1;)) \
+	$(foreach mode,$(HANDOFF_MODES), \
+	  $(call readback,sdc,teq_partition,$(CHECK_PART)/teq_partition.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_teq_partition.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_PART)/teq_partition.v SPEF=$(CHECK_PART)/teq_partition.SS.spef FIGURES=$(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack,$(CHECK_PART)/teq_partition.v $(CHECK_PART)/teq_partition.SS.spef $(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack) || status=1; \
+	  $(call readback,sdc,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_zigzag_teq.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_TOP)/zigzag_teq.v SPEF=$(CHECK_TOP)/zigzag_teq.SS.spef PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition FIGURES=$(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack,$(CHECK_TOP)/zigzag_teq.v $(CHECK_TOP)/zigzag_teq.SS.spef $(CHECK_PART)/teq_partition.lef $(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack) || status=1;) \
+	if [ $$status -eq 0 ]; then echo "pass handoff-check"; else echo "FAIL handoff-check"; fi; \
+	exit $$status
+
+# the read-back must fail on damaged copies of the views
+handoff-faults:
+	@HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) tests/faults/handoff_faults.sh

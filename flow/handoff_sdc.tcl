@@ -1,0 +1,103 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(DB_IN)
+read_spef $::env(SPEF)
+
+set ::env(SIGNOFF_MODE) $::env(MODE)
+set ::clock_tree_built 1
+source $::env(SDC)
+
+# worst port slack as the level's own constraints give it
+set figures [open $::env(FIGURES) w]
+foreach {name delay side} {input_setup max -from input_hold min -from output_setup max -to output_hold min -to} {
+  set ports [expr {$side eq "-from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack $side $ports]
+  puts $figures "$name [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]"
+}
+close $figures
+
+set raw $::env(OUT).raw
+write_sdc -no_timestamp $raw
+
+# Source latency of each clock, early and late, which a delay against the
+# clock alone already counts. A latency by edge is not converted.
+set source_latency {}
+set in [open $raw]
+set lines [split [read $in] \n]
+close $in
+foreach line $lines {
+  if {[string match "set_clock_latency*" $line]} {
+    if {![regexp {^set_clock_latency -source( -(min|max))? (\S+) \[get_clocks \{(\S+)\}\]$} $line -> - side value clock]} {
+      error "clock latency in a form that is not converted: $line"
+    }
+    foreach time [expr {$side eq "" ? {early late} : $side eq "min" ? "early" : "late"}] {
+      dict set source_latency $clock $time $value
+    }
+  }
+}
+
+# A reference pin is a register's clock pin inside the level, which an
+# abstract of the level does not have. Each delay is taken against the
+# clock alone and moved by the clock arrival at that pin at this corner,
+# late for input maxima and output minima and early for the others, as
+# the timer takes it. Only the common-path credit between that register
+# and the port's own register is lost, so the plain delays are never
+# looser than the level's own constraints.
+set out [open $::env(OUT) w]
+set kept {}
+set arrivals {}
+set moved 0
+foreach line $lines {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  if {![string match "*-reference_pin*" $line]} {
+    lappend kept $line
+    continue
+  }
+  set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\]( -clock_fall)? -(min|max) (-add_delay )?-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+  if {![regexp $pattern $line -> command value clock fall side add pin objects]} {
+    error "reference pin in a form that is not converted: $line"
+  }
+  set late [expr {($command eq "set_input_delay") == ($side eq "max")}]
+  set arrival [get_property [get_pins $pin] [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at $pin"
+  }
+  set time [expr {$late ? "late" : "early"}]
+  dict set arrivals $clock $pin $time $arrival
+  set latency [expr {[dict exists $source_latency $clock $time] ? [dict get $source_latency $clock $time] : 0.0}]
+  set shift [expr {$arrival - $latency}]
+  if {$command eq "set_output_delay"} {
+    set shift [expr {-$shift}]
+  }
+  lappend kept [format "%s %.4f -clock \[get_clocks {%s}\]%s -%s %s%s" $command [expr {$value + $shift}] $clock $fall $side $add $objects]
+  incr moved
+}
+
+dict for {clock pins} $arrivals {
+  dict for {pin times} $pins {
+    puts $out [format "# %s, mode %s, corner %s: port delays against the arrival of %s at %s, the register nearest the mean of %.1f ps" \
+      $::env(LEVEL) $::env(MODE) $::env(CORNER) $clock $pin [mean_clock_arrival $clock]]
+    foreach time {early late} {
+      set latency [expr {[dict exists $source_latency $clock $time] ? [dict get $source_latency $clock $time] : 0.0}]
+      puts $out [format "# %s %.1f ps, of which %.1f ps source latency" $time [dict get $times $time] $latency]
+    }
+  }
+}
+puts $out [join $kept \n]
+close $out
+
+# The same constraints with their reference pins, for a timer that takes
+# them on the level's own netlist. They hold at every corner.
+if {[info exists ::env(REFERENCE_OUT)]} {
+  set out [open $::env(REFERENCE_OUT) w]
+  puts $out "# $::env(LEVEL), mode $::env(MODE): port delays against the clock arrival at a register nearest the mean"
+  foreach line $lines {
+    if {![string match "#*" $line] && $line ne ""} {
+      puts $out $line
+    }
+  }
+  close $out
+}
+file delete $raw
+puts "handoff sdc $::env(LEVEL) $::env(MODE) $::env(CORNER): $moved delays moved"

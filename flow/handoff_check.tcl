@@ -216,8 +216,13 @@ switch $view {
     # that wrote the file. The plain delays lose the common-path credit of
     # the reference register, so their slack may be lower, never higher.
     # With the reference pins kept it must be the same.
+    set own {}
     set in [open $::env(FIGURES)]
-    set own [read $in]
+    foreach line [split [read $in] \n] {
+      if {[llength $line] == 2} {
+        dict set own {*}$line
+      }
+    }
     close $in
     foreach {name delay side} {input_setup max -from input_hold min -from output_setup max -to output_hold min -to} {
       set ports [expr {$side eq "-from" ? [all_inputs -no_clocks] : [all_outputs]}]

@@ -13,6 +13,18 @@ foreach {name delay side} {input_setup max -from input_hold min -from output_set
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack $side $ports]
   puts $figures "$name [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]"
 }
+
+# clock arrival at every macro, the SRAMs in the partition and the
+# partitions at the top
+foreach cell [get_cells *] {
+  if {![get_property $cell is_macro]} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+    puts $figures [format "clock_pin %s early %.1f late %.1f" [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
 close $figures
 
 set raw $::env(OUT).raw

@@ -6,8 +6,8 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. The table keeps each fault, its fix and the test
 or run that covers it. Rows R1 to R9 come from the review of the first plan,
 rows C1 to C5 from a second reading of the same plan, rows N1 to N15 from
-the review of the revised plan, and row S1 from a review of the design after
-RTL freeze.
+the review of the revised plan, row S1 from a review of the design after
+RTL freeze, and row S2 from a review of the interface as changed for S1.
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -172,3 +172,8 @@ partition's outline, RTL, layout and views stay as they were.
      - moderate
      - Three read-only counters at the top, summed over partitions like ``PASS2_STALLS``: ``BLK_FINISHED`` (0x3B), ``SAMPLE_WAITS`` (0x3C) and ``PORT_ERRORS`` (0x3D), with their counting rules in the interface document. No partition port changes.
      - Workload, lengths, seams, reset and status runs read the counters: ``BLK_FINISHED`` against the blocks on the link, ``SAMPLE_WAITS`` 0 before any block and within its bounds after, ``PORT_ERRORS`` 0. The status run reads 0x3E as the first unmapped address.
+   * - S2
+     - Counter rules read two ways. The lower bound on ``SAMPLE_WAITS`` named a delivered block's first beat without its link, and on the sample link it fails (a read in cycle 7 after a frame start in cycle 6 gets 0). A partition whose first block is aborted never receives that block's last beat, so the rule that it adds nothing before then had no end.
+     - minor
+     - The bound names the decision link, the start rule names the first block that the partition receives whole, and both bounds hold until the count can first have wrapped.
+     - Status and reset runs, which check the bound at the decision link's first beat.

@@ -278,9 +278,11 @@ An engine waits for samples for at least one cycle at the start of pass one
 of every block, because it reads the first sample word of the block only once
 it has taken the block. Beyond that, how many cycles an engine waits depends
 on timing and is free. A partition adds nothing to ``SAMPLE_WAITS`` before
-the last beat of its first block since reset has arrived on the sample link.
-A read whose configuration beat arrives after the first beat of a delivered
-block includes at least one count of that block's partition.
+the last beat of the first block since reset that it receives whole has
+arrived on the sample link. A read whose configuration beat arrives after
+the first beat of a delivered block on the decision link includes at least
+one count of that block's partition. These bounds hold until the summed
+count can first have wrapped at 2^16.
 
 The top never sends a partition a transfer that its ports call a protocol
 error, so ``PORT_ERRORS`` reads 0 in operation. A value above 0 shows a fault

@@ -565,9 +565,7 @@ capturing register. With these definitions a partition path timed against
 a budget equal to the share has the slack that flat timing gives it. Every
 rise and fall arrival counts. A pin held constant by case analysis
 (``scan_en`` in both modes) and an input that nothing reads inside
-(``cfg_data[15:8]``) give no figure, and three status bits that the top
-leaves unread (``sts_event[0]``, ``[2]`` and ``[3]``) have no required
-time. The measurement fails when an interface has no figure for another
+(``cfg_data[15:8]``) give no figure,. The measurement fails when an interface has no figure for another
 reason. The register that the constraints take as reference pin lies within
 0.4 ps of the mean, at SS and at FF, in the R2 partition.
 

@@ -243,11 +243,15 @@ include flow/handoff.mk
 # level, partition first, the hand-off views read back, and the project's
 # own checks
 .PHONY: signoff test
+# A level with no row in signoff/pending is run with the release bars.
 signoff: partition-final top-final
 	@status=0; \
-	signoff run signoff/teq_partition.toml || status=1; \
-	signoff run signoff/zigzag_teq.toml || status=1; \
-	for check in handoff handoff-check flat-timing clock-tree ir-sum check-floorplan fourstate scanshift equivalence unit; do \
+	for level in teq_partition zigzag_teq; do \
+	  release=$$(grep -q "^$$level:" signoff/pending || echo --release); \
+	  signoff run signoff/$$level.toml --record $$release || status=1; \
+	done; \
+	for check in handoff handoff-check flat-timing port-budget clock-tree ir-sum check-floorplan fourstate scanshift \
+	    equivalence unit; do \
 	  $(MAKE) -s $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,93 +1,386 @@
 Integration notes
 =================
 
-Zigzag-TEQ is delivered as the top level ``zigzag_teq`` with its eight
-``teq_partition`` instances merged in, and as the partition alone with the
-views that the top was built from. Both levels are built from this
-repository by ``make`` with the installed tools (``tools/README.rst``).
+Zigzag-TEQ is integrated as the top level ``zigzag_teq``, a strip of
+651.888 x 245.16 um that holds eight instances of the hardened partition
+``teq_partition`` on either side of a horizontal spine. The sample link enters
+on the left edge and the decision link leaves on the right edge, both at the
+spine's height, and ``clk`` enters at the lower-left corner beside the front
+end. Ports, frames and registers are given in the Zigzag-TEQ interface
+document. Every figure below names the run that produced it, and run R2 is
+described in the run table (Runs).
 
-Views
------
+Placement
+---------
+
+The partition is 156.816 x 98.28 um. The lower row is placed R0 and the upper
+row is mirrored about the x axis (MX, written ``FS`` in DEF), so that every
+partition port faces the spine. The spine is 48.6 um tall and the plain
+channels between the columns are 8.208 um wide. These values are set in
+``flow/floorplan_top.tcl``, and the table lists the placement in the top's
+final DEF of run R2. The origin is the lower-left corner of the placed
+outline.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Partition
-     - Top
-   * - GDS
-     - ``build/flow/teq_partition/final.gds``
-     - ``build/flow/zigzag_teq/final.gds``, partitions merged
-   * - LEF
-     - ``build/flow/teq_partition/teq_partition.lef``
-     - not written
-   * - Liberty
-     - ``teq_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``, each
-       written in a session with one corner loaded
-     - not written
-   * - Netlist
-     - ``build/flow/teq_partition/final.v``
-     - ``build/flow/zigzag_teq/final.v``
-   * - Parasitics
-     - ``OUT/parasitics/CORNER.spef`` of the sign-off run
-     - the same, for the top's own nets
-   * - Constraints
-     - ``constraints/teq_partition.sdc``, one set for all instances
-     - ``constraints/zigzag_teq.sdc``
+   * - Instance
+     - Origin x, y (um)
+     - Orientation
+     - Row
+   * - ``u_part0``
+     - 0, 0
+     - R0
+     - lower
+   * - ``u_part1``
+     - 0, 146.88
+     - MX
+     - upper
+   * - ``u_part2``
+     - 165.024, 0
+     - R0
+     - lower
+   * - ``u_part3``
+     - 165.024, 146.88
+     - MX
+     - upper
+   * - ``u_part4``
+     - 330.048, 0
+     - R0
+     - lower
+   * - ``u_part5``
+     - 330.048, 146.88
+     - MX
+     - upper
+   * - ``u_part6``
+     - 495.072, 0
+     - R0
+     - lower
+   * - ``u_part7``
+     - 495.072, 146.88
+     - MX
+     - upper
 
-The SDC files select their mode with the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``, default ``func``). Times are in ps
-and capacitances in fF.
+The spine runs from y = 98.28 um to y = 146.88 um. It holds the distributor
+and configuration unit at its left end, the inner decoder and the adapter at
+its centre and the collector at its right end.
 
-Placement at the chip
----------------------
+Pins and channels
+-----------------
 
-The subsystem is a strip of 651.9 x 244.1 um. The sample link enters on the
-left edge at the spine's height and the decision link leaves on the right
-edge. ``clk`` enters at the lower-left corner, beside the front end. Signals
-route on M1 to M7. M8 and M9 carry the supply straps, at a 10.8 um pitch for
-each rail. The partitions' own supply pins are on M6 and are joined by the
-top's M7 straps.
+All signal pins of the partition lie on its north edge, on M3 and M5, between
+x = 1.968 um and x = 154.824 um of the partition. In the upper row they
+therefore lie on the south edge, on the spine. The partition's supply pins
+are on M6, where the top's M7 straps join them. The abstract also gives its
+M1 and M2 rails as supply pins.
+The partition's LEF blocks every layer over the whole outline except a window
+above each signal pin that runs from the pin to the spine edge with a 0.1 um
+margin, and except the supply pins themselves. The top reaches a partition
+only from the spine, and the channels carry no rows and no cells.
+
+The top's pins are listed below. They were placed by
+``flow/floorplan_top.tcl``.
+
+========================================== ====== ===== =====================
+Ports                                      Edge   Layer Position
+========================================== ====== ===== =====================
+``rst_n``, ``scan_en``, ``scan_in``,       left   M4    spread over the spine
+``smp_valid``, ``smp_type``, ``smp_data``
+``dec_valid``, ``dec_type``, ``dec_data``, right  M4    spread over the spine
+``scan_out``
+``clk``                                    bottom M7    x = 3.024 um
+========================================== ====== ===== =====================
 
 Supply
-------
+--------
+
+The partition's grid uses M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The top joins the partitions through M7 straps and adds a
+mesh of M8 and M9 straps at a 10.8 um pitch for each rail. Signals route on
+M1 to M7, and M8 and M9 carry only the supplies.
 
 The static drop figures assume the chip's bump array over the subsystem:
 columns every 21.6 um, VSS and VDD in turn, and rows every 40 um, so that
 each rail has a bump every 43.2 um along x and 40 um along y. Each bump lands
 on one M9 strap of its rail over 16 um. The sign-off command feeds each bump
 at three points along that strap (``signoff/zigzag_teq.bumps.toml``, written
-by ``signoff/bumps.py``). A sparser array raises the top's drop, which is
-held to 2% and adds to the partition's 1%.
+by ``signoff/bumps.py``). The drops of the two levels add, so the 3% allowed
+in each rail is shared out as below. A sparser bump array raises the top's
+share.
 
-Clock and reset
----------------
+=========== ====== ============================
+Level       Limit  R2, VDD / VSS
+=========== ====== ============================
+partition   1%     0.38% / 0.39%
+top         2%     1.48% / 1.53%
+sum         3%     1.86% / 1.92%
+=========== ====== ============================
 
-The top's clock tree runs from the lower-left corner along the spine to four
-column taps and balances the partitions' internal insertion. The front end
-and the outer FEC are balanced to the same clock, so the chip's tree must
-deliver ``clk`` to the subsystem's pin with the latency that the link budgets
-assume: the sample link's 320 ps input delay and the decision link's 445 ps
-output delay count from the mean clock arrival at the port registers.
+The figures are those of the sign-off runs of R2 and of the project's IR sum
+check on them.
 
-``rst_n`` is asynchronous and is synchronised at the lower-left corner. It
-must be held low for at least 8 clock edges, and the first sample beat is
-accepted in the sixth cycle after it rises (Zigzag-TEQ interface, section
-Reset).
+Clock
+-----
+
+``clk`` enters on M7 at the lower-left corner and climbs over ``u_part0`` to
+the spine. A fixed trunk of BUFx12f buffers runs along the spine to its
+centre, and an H-tree of two levels spreads it to four column taps, one at
+the x of each column's partition ``clk`` pin. Each tap feeds the ``clk`` pins
+of its two partitions and the spine registers of its column. The clock tree
+below the taps is built by the router's tree builder. The chip's tree must
+deliver ``clk`` to the subsystem's pin balanced with the front end and the
+outer FEC, because the link budgets count from the mean clock arrival at the
+port registers.
+
+Insertion through both levels, from the top's ``clk`` pin to the latest flop
+or SRAM clock pin in any partition, was 573.5 ps and skew 76.1 ps at SS, both
+nominal (run R2, clock tree check). The limits are 650 ps and 120 ps.
+
+The partition constraint set assumes a source latency at the partition's
+``clk`` pin, which stands for the top's tree. The table compares that
+assumption with the clock arrival that each instance measured in the top's
+final layout. Arrivals are the early and late values with the 5% derates, in
+ps, from the hand-off session of each corner (``make handoff`` on the layouts
+and parasitics of run R2). When the revised constraint set is landed, the
+row "assumed" and the measured rows are replaced with the figures of the run
+that closes with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - SS
+     - TT
+     - FF
+   * - assumed by the partition set (R2)
+     - 250
+     - 250
+     - 250
+   * - ``u_part0`` (R2)
+     - 307.8 to 348.6
+     - 241.1 to 273.2
+     - 203.2 to 230.1
+   * - ``u_part1`` (R2)
+     - 307.8 to 348.7
+     - 241.2 to 273.3
+     - 203.3 to 230.1
+   * - ``u_part2`` (R2)
+     - 305.6 to 346.2
+     - 239.5 to 271.4
+     - 201.9 to 228.6
+   * - ``u_part3`` (R2)
+     - 305.8 to 346.5
+     - 239.7 to 271.6
+     - 202.1 to 228.8
+   * - ``u_part4`` (R2)
+     - 311.4 to 352.7
+     - 244.6 to 277.0
+     - 206.6 to 233.8
+   * - ``u_part5`` (R2)
+     - 311.7 to 353.1
+     - 244.9 to 277.4
+     - 206.9 to 234.1
+   * - ``u_part6`` (R2)
+     - 308.1 to 349.0
+     - 241.6 to 273.7
+     - 203.7 to 230.6
+   * - ``u_part7`` (R2)
+     - 307.9 to 348.7
+     - 241.4 to 273.4
+     - 203.5 to 230.4
+
+Note that at SS every instance sees 56 to 103 ps more than the 250 ps that
+the R2 set assumes, and at FF up to 48 ps less. The eight instances agree
+within 6.1 ps at each corner.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the top and active low. It passes a two-flop
+synchroniser at the lower-left corner and a pipeline of three stages of the
+same depth to every partition, and reaches the logic as a synchronous reset.
+It must be held low for at least 8 rising edges of ``clk``. The first sample
+beat that is accepted is the one in cycle 6 after the first edge at which
+``rst_n`` is sampled high (Zigzag-TEQ interface, section Reset).
+
+The top's constraints bound the wire from ``rst_n`` to the first
+synchroniser stage to one functional period with ``set_max_delay
+-ignore_clock_latency`` and exclude it from hold, so ``rst_n`` has no input
+delay. The partitions' ``rst_n`` is a registered output of that pipeline and
+is timed like the other partition ports.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` through the top's
-own flops and chain ``k`` of every partition, about 10,500 flops each. The
-scan flops have only an inverting output, so a chain inverts an odd or even
-number of times as its length gives; the scan shift check of the project
-reports each chain's length and polarity. Shift runs at 10 ns on the same
-clock root with ``scan_en`` high.
+Scan is full, with the clock gates' test enable on ``scan_en``. The eight
+top chains run from ``scan_in[k]`` through the top's own flops, stitched by
+location, and then through chain ``k`` of ``u_part0`` to ``u_part7`` in spine
+order to ``scan_out[k]``. Each partition chain ends in a lockup latch that is
+open while the clock is low, so the next segment on another clock branch
+takes the data half a period later. The top's own segments change clock
+branch only at a partition, so the top has no lockup latches of its own. The
+scan flops have only an inverting output, and every chain has an odd number
+of them, so each chain inverts from end to end. The counts below are from the chain trace of the
+placed netlists of run R2 (``make scanshift-chains``).
 
-Throughput
-----------
+=============================== ======================================
+Item                            R2
+=============================== ======================================
+flops a partition               8,978, with 8 lockup latches
+flops a partition chain         1,123 (chain 7: 1,117)
+top's own flops                 12,488
+top chain length                10,545 (chain 7: 10,497)
+flops on chains, both levels    84,312 of 84,312
+=============================== ======================================
 
-Each subsystem has two engines a partition and sustains 7.1 net symbols a
-cycle, so a lane needs four subsystems on interleaved runs of its samples
-(Zigzag-TEQ plan, section Sizing).
+Shift runs at 100 MHz (10 ns) on the same clock root with ``scan_en`` high.
+The tester's budgets at the top are 30% of the period on ``scan_en`` and
+``scan_in`` (3 ns in shift) and 10% on ``scan_out`` (1 ns in shift). Sign-off
+times ``scan_en`` only as a constant in each mode. The layout repaired its
+paths for a change at least ten functional periods before the edge that it
+applies to, so the tester must change ``scan_en`` that early.
+
+Views
+-----
+
+``make handoff`` builds every view below into ``build/handoff`` from the
+flow's final databases and the sign-off runs' parasitics, after ``make
+signoff`` (or the flow and both sign-off runs) has produced them. ``make
+handoff-check`` reads each view back once in the layout tool and fails on a
+warning while a view is read, on a missing or changed file, and on the checks
+listed in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - File
+     - Corners
+     - Read back with
+   * - ``teq_partition/teq_partition.gds``, ``zigzag_teq/zigzag_teq.gds``
+     - all
+     - not read back. The GDS is the final DEF merged with the kit's cells,
+       and the top's holds the partition's.
+   * - ``teq_partition/teq_partition.lef``
+     - all
+     - the top's final DEF, whose eight instances must have every signal pin
+       connected. Its pins must match the typical Liberty view and lie on
+       the north edge.
+   * - ``teq_partition/teq_partition_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - SS, TT, FF
+     - the LEF, whose pins must match. Each view was written in a session
+       with one corner loaded, from the functional constraints without
+       driving cells.
+   * - ``NAME/NAME.v``, ``NAME/NAME.pg.v``
+     - all
+     - the SPEF and SDC checks (``NAME.v``). ``NAME.pg.v`` has the supply
+       connections and the fill, tap and decap cells, which ``NAME.v`` leaves
+       out.
+   * - ``NAME/NAME.CORNER.spef``
+     - SS, TT, FF
+     - ``NAME.v``. Every driver that has a load must be annotated in full.
+   * - ``NAME/NAME.MODE.CORNER.sdc``
+     - SS, TT, FF
+     - ``NAME.v`` and its SPEF of the corner. The file must hold plain SDC
+       only, every port must have minimum and maximum delays, and the port
+       slack must not exceed that of the level's own constraints.
+   * - ``NAME/NAME.MODE.sdc``
+     - all
+     - ``NAME.v`` and the SS SPEF. The port slack must equal that of the
+       level's own constraints.
+
+``NAME`` is ``teq_partition`` or ``zigzag_teq`` and ``MODE`` is ``func`` or
+``shift``. Times are in ps and capacitances in fF. ``build/handoff/MANIFEST.txt``
+names the commit and whether the tree was clean, and gives for each file its
+checksum, level, view, corner, mode, stage and source, and a note. The note
+``estimate`` marks views whose SRAM timing rests on the typical-only SRAM
+model, and ``empty_srams`` marks the GDS files. The top has no LEF or Liberty
+view of its own.
+
+The constraints in ``constraints/`` compute the port delays in the session
+that reads them, from the mean clock arrival at the registers (Zigzag-TEQ
+plan, section Constraints). The hand-off files hold the results as numbers.
+``NAME.MODE.sdc`` keeps the delays against the clock pin of the register
+nearest the mean at SS (``-reference_pin``). It serves at every corner, but
+only on the level's own netlist. ``NAME.MODE.CORNER.sdc`` gives the same delays
+against the clock alone, shifted by that register's clock arrival at the
+corner, late for input maxima and output minima and early for the others. It
+also serves with the partition's abstract. A plain delay cannot take the
+common-path credit between the reference register and the port's own
+register, so the outputs read less slack than with the reference pin. The
+inputs read the same. In the read-back of run R2 in functional mode, the
+worst output slack in ps was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Setup, reference pin
+     - Setup, plain
+     - Hold, reference pin
+     - Hold, plain
+   * - partition SS
+     - 0.30
+     - -5.65
+     - 61.24
+     - 52.89
+   * - partition TT
+     - 43.81
+     - 39.53
+     - 39.63
+     - 33.69
+   * - partition FF
+     - 67.78
+     - 64.44
+     - 25.21
+     - 20.62
+   * - top SS
+     - 99.28
+     - 71.61
+     - 107.96
+     - 73.48
+   * - top TT
+     - 148.21
+     - 132.36
+     - 62.42
+     - 42.47
+   * - top FF
+     - 181.75
+     - 168.57
+     - 40.57
+     - 24.08
+
+These figures are the layout tool's, on the partition alone and on the top
+with the partition's Liberty views. They are not the sign-off command's.
+
+The read-back of run R2 passed in all 26 sessions and on every checksum. ``make handoff-faults``
+repeats it on copies with one pin taken out of the LEF, the parasitics of one
+net cut out of a SPEF, one port renamed in an SDC and one Liberty view
+missing, and each of the four fails as it must.
+
+Known limitations
+-----------------
+
+- The SRAMs (``fakeram_256x128``, ``fakeram_256x64``) have one typical
+  Liberty view. At SS and FF their arcs are derated by 10% either way, so the
+  partition's slow and fast Liberty views and every slack through an SRAM at
+  those corners are estimates.
+- The SRAMs have no layout and stand as empty cells in both GDS files. The
+  chip's GDS must merge the real memories in, and DRC and LVS inside the SRAM
+  outlines are not checked.
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  hold the same parasitics.
+- The plain SDC files lose the common-path credit on outputs (3.3 to 34.5 ps
+  in run R2, table above). With separate early and late source latencies the
+  outputs also lose the width of that bracket. The reference-pin files keep
+  both.
+- The partition's source latency of 250 ps lies below the arrival that every
+  instance measured at SS (Clock, above). The budget revision of the
+  partition constraint set is still to be made (Budget record).
+- The top is not signed off. Its whole sign-off run of R2 is open on the
+  throughput goal and the mutant score, and its DRC was judged on a sample
+  of windows (README, section What is closed and open).
+- The SPEF files have no parasitics for drivers without a load, which are the
+  unread configuration inputs and the unused sum and carry outputs of
+  adders.

@@ -248,7 +248,7 @@ signoff: partition-final top-final
 	@status=0; \
 	for level in teq_partition zigzag_teq; do \
 	  release=$$(grep -q "^$$level:" signoff/pending || echo --release); \
-	  signoff run signoff/$$level.toml --record $$release || status=1; \
+	  signoff run signoff/$$level.toml $$release || status=1; \
 	done; \
 	for check in handoff handoff-check flat-timing port-budget clock-tree ir-sum check-floorplan fourstate scanshift \
 	    equivalence unit; do \

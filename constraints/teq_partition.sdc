@@ -28,8 +28,16 @@ set source_late(FF) 240
 if {![info exists source_early($corner)]} {
   error "no clock latency for corner $corner"
 }
-set_clock_latency -source -early $source_early($corner) [get_clocks clk]
-set_clock_latency -source -late $source_late($corner) [get_clocks clk]
+
+# Before the tree the clock is ideal and no path gets common-path credit,
+# so a bracket would be charged to every register path. The late value
+# stands alone until the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_latency -source -early $source_early($corner) [get_clocks clk]
+  set_clock_latency -source -late $source_late($corner) [get_clocks clk]
+} else {
+  set_clock_latency -source $source_late($corner) [get_clocks clk]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -61,8 +61,9 @@ set_load 4 [all_outputs]
 # Share of the period that the top takes outside each interface, and its
 # least delay outside in ps, revised once from flat timing of run R2: the
 # worst of the eight places plus 3% of the period, and less 10 ps for hold.
-# A shorter partition tree moves input shares up and output least delays
-# down, so inputs take a further 2% and outputs a further 16 ps.
+# A shorter partition tree moves input shares up, so inputs take a further
+# 2%. Output least delays move down with it, but the top's tree is balanced
+# to the partition's insertion and gives that back.
 set outside(reset,in) 0.255
 set outside(blk,in) 0.555
 set outside(blk,out) 0.430
@@ -79,24 +80,24 @@ set outside(scan_in,in) 0.315
 
 set least(reset,in) 37
 set least(blk,in) 37
-set least(blk,out) 2
+set least(blk,out) 18
 set least(cfg,in) 44
 set least(ext,in) 38
-set least(ext,out) -11
+set least(ext,out) 5
 set least(pri,in) 26
 set least(dcs,in) 33
-set least(dcs,out) -8
+set least(dcs,out) 8
 set least(lms,in) 36
-set least(lms,out) -12
-set least(sts,out) -6
+set least(lms,out) 4
+set least(sts,out) 10
 set least(scan_in,in) 38
 
 # The last scan register launches through a lockup latch on the falling
 # edge, so the latch and its port buffer have only the half period less
 # the top's share. The next chain register of the lower row sits right
-# beside the pin, so the hold margins take that delay below zero.
+# beside the pin, so the hold margin takes that delay below zero.
 set outside(scan_out,out) 0.235
-set least(scan_out,out) -23
+set least(scan_out,out) -7
 
 source /opt/signoff/sdc.tcl
 set at [at_mean_arrival clk]

@@ -152,10 +152,14 @@ that closes with it.
      - SS
      - TT
      - FF
-   * - assumed by the partition set (R2)
+   * - assumed by the first partition set
      - 250
      - 250
      - 250
+   * - bracket of the revised partition set
+     - 305 to 360
+     - 240 to 285
+     - 205 to 240
    * - ``u_part0`` (R2)
      - 307.8 to 348.6
      - 241.1 to 273.2

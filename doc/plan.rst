@@ -590,16 +590,18 @@ The shares count from the partition's mean register arrival, so a
 partition whose tree gets shorter moves every input's share up and every
 output's least delay down by the same amount. The partition closed with the
 revised set arrives 11 to 16 ps earlier than the R2 one (run B1), so
-inputs take a further 2% of the period (17.8 ps) on their setup budget and
-outputs a further 16 ps off their least delay. Input least delays and
-output shares move the safe way and take nothing more.
+inputs take a further 2% of the period (17.8 ps) on their setup budget.
+Output least delays move down by the same amount, but the top's tree below
+each column tap is balanced to the partition's insertion and gives it back
+when the top is closed again on the new views. Output shares and input
+least delays move the safe way.
 
 Revised budgets
 ~~~~~~~~~~~~~~~
 
 Each budget is the worst of the eight instances over both modes and all
 three corners, plus the setup margin and less the hold margin, with the
-allowance for the partition's insertion above. Every setup
+inputs' allowance for the partition's insertion above. Every setup
 share is largest in functional mode at SS. Setup budgets are shares of the
 period in each mode, and least delays are in ps in both modes.
 
@@ -633,7 +635,7 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 43%
      - ``u_part3``, FF
      - 28.1 ps
-     - 0 / 2 ps
+     - 0 / 18 ps
    * - ``cfg_`` in
      - ``u_part7``
      - 46.8%
@@ -654,7 +656,7 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 39.5%
      - ``u_part6``, SS
      - 15.5 ps
-     - 0 / -11 ps
+     - 0 / 5 ps
    * - ``pri_`` in
      - ``u_part6``
      - 31.6%
@@ -675,7 +677,7 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 49%
      - ``u_part7``, SS
      - 18.4 ps
-     - 0 / -8 ps
+     - 0 / 8 ps
    * - ``lms_ack`` in
      - ``u_part4``
      - 20.9%
@@ -689,14 +691,14 @@ period in each mode, and least delays are in ps in both modes.
      - 60% / 38%
      - ``u_part7``, SS
      - 14.4 ps
-     - 0 / -12 ps
+     - 0 / 4 ps
    * - ``sts_`` out
      - ``u_part6``
      - 43.9%
      - 60% / 47%
      - ``u_part2``, FF
      - 20.3 ps
-     - 0 / -6 ps
+     - 0 / 10 ps
    * - ``scan_in`` in
      - ``u_part3``
      - 26.4%
@@ -710,7 +712,7 @@ period in each mode, and least delays are in ps in both modes.
      - 30% / 23.5%
      - ``u_part2``, SS
      - 3.9 ps
-     - 0 / -23 ps
+     - 0 / -7 ps
 
 ``scan_en`` is held by case analysis in both modes and keeps the budgets of
 ``scan_in``. Shares are rounded up to the next half percent and least delays

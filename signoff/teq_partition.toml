@@ -57,7 +57,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["blk_room"]
-output_pct = [0.23, 43.0]
+output_pct = [2.03, 43.0]
 against = "mean"
 
 [[timing.port]]
@@ -72,7 +72,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["ext_req", "ext_data*", "ext_valid", "ext_tag*"]
-output_pct = [0.0, 39.5]
+output_pct = [0.56, 39.5]
 against = "mean"
 
 [[timing.port]]
@@ -87,7 +87,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["dcs_ready", "dcs_data*", "dcs_valid"]
-output_pct = [0.0, 49.0]
+output_pct = [0.9, 49.0]
 against = "mean"
 
 [[timing.port]]
@@ -97,12 +97,12 @@ against = "mean"
 
 [[timing.port]]
 name = ["lms_valid", "lms_data*"]
-output_pct = [0.0, 38.0]
+output_pct = [0.45, 38.0]
 against = "mean"
 
 [[timing.port]]
 name = ["sts_*"]
-output_pct = [0.0, 47.0]
+output_pct = [1.12, 47.0]
 against = "mean"
 
 [[timing.port]]
@@ -110,8 +110,8 @@ name = ["scan_en", "scan_in*"]
 input_pct = [4.28, 31.5]
 against = "mean"
 
-# Least delays below zero on outputs grow towards zero as a share of the
-# longer shift period, so zero bounds them in both modes.
+# The scan outputs' least delay is -7 ps, below zero, so its share grows
+# towards zero in the longer shift period. Zero bounds it in both modes.
 [[timing.port]]
 name = ["scan_out*"]
 output_pct = [0.0, 23.5]

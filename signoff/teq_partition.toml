@@ -72,7 +72,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["ext_req", "ext_data*", "ext_valid", "ext_tag*"]
-output_pct = [0.56, 39.5]
+output_pct = [0.57, 39.5]
 against = "mean"
 
 [[timing.port]]
@@ -87,7 +87,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["dcs_ready", "dcs_data*", "dcs_valid"]
-output_pct = [0.9, 49.0]
+output_pct = [0.91, 49.0]
 against = "mean"
 
 [[timing.port]]
@@ -97,12 +97,12 @@ against = "mean"
 
 [[timing.port]]
 name = ["lms_valid", "lms_data*"]
-output_pct = [0.45, 38.0]
+output_pct = [0.46, 38.0]
 against = "mean"
 
 [[timing.port]]
 name = ["sts_*"]
-output_pct = [1.12, 47.0]
+output_pct = [1.13, 47.0]
 against = "mean"
 
 [[timing.port]]

@@ -242,13 +242,13 @@ include flow/handoff.mk
 # every level from a clean build to GDS, then the sign-off command at each
 # level, partition first, the hand-off views read back, and the project's
 # own checks
-.PHONY: signoff test
-# A level with no row in signoff/pending is run with the release bars.
+.PHONY: signoff release test
+# Each whole run writes its figures to runs/signoff.csv, which later runs
+# and the release bars compare with.
 signoff: partition-final top-final
 	@status=0; \
 	for level in teq_partition zigzag_teq; do \
-	  release=$$(grep -q "^$$level:" signoff/pending || echo --release); \
-	  signoff run signoff/$$level.toml $$release || status=1; \
+	  signoff run signoff/$$level.toml --record || status=1; \
 	done; \
 	for check in handoff handoff-check flat-timing port-budget clock-tree ir-sum check-floorplan fourstate scanshift \
 	    equivalence unit; do \
@@ -259,3 +259,15 @@ signoff: partition-final top-final
 # the checks of a landing
 test:
 	tests/check.sh
+
+# the release bars at every level with nothing pending, after make signoff
+release:
+	@status=0; \
+	for level in teq_partition zigzag_teq; do \
+	  if grep -q "^$$level:" signoff/pending; then \
+	    echo "$$level has pending rows, no release run"; status=1; \
+	  else \
+	    signoff run signoff/$$level.toml --release --out build/release/$$level || status=1; \
+	  fi; \
+	done; \
+	exit $$status

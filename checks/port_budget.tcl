@@ -110,14 +110,21 @@ foreach instance $instances {
   set mean_early [expr {[dict get $early_sum $instance] / $registers}]
   dict set reference_late $instance $mean_late
   dict set reference_early $instance $mean_early
+  # the tree may fan out from the pin to more than one buffer
   set clock_loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
-  if {[llength $clock_loads] != 1} {
-    stop "$instance/clk has [llength $clock_loads] loads inside"
+  if {[llength $clock_loads] == 0} {
+    stop "$instance/clk has no load inside"
   }
-  set clock_late [get_property $clock_loads arrival_max_rise]
-  set clock_early [get_property $clock_loads arrival_min_rise]
-  if {![timed $clock_late] || ![timed $clock_early]} {
-    stop "no clock arrival at [get_full_name $clock_loads]"
+  set clock_late -1e30
+  set clock_early 1e30
+  foreach load $clock_loads {
+    set late [get_property $load arrival_max_rise]
+    set early [get_property $load arrival_min_rise]
+    if {![timed $late] || ![timed $early]} {
+      stop "no clock arrival at [get_full_name $load]"
+    }
+    set clock_late [expr {max($clock_late, $late)}]
+    set clock_early [expr {min($clock_early, $early)}]
   }
   puts [format "clock %s %s %s pin early %.1f late %.1f registers %d mean early %.1f late %.1f" \
     $mode $corner $instance $clock_early $clock_late $registers $mean_early $mean_late]

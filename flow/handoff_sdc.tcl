@@ -38,10 +38,10 @@ set lines [split [read $in] \n]
 close $in
 foreach line $lines {
   if {[string match "set_clock_latency*" $line]} {
-    if {![regexp {^set_clock_latency -source( -(min|max))? (\S+) \[get_clocks \{(\S+)\}\]$} $line -> - side value clock]} {
+    if {![regexp {^set_clock_latency -source( -(min|max|early|late))? (\S+) \[get_clocks \{(\S+)\}\]$} $line -> - side value clock]} {
       error "clock latency in a form that is not converted: $line"
     }
-    foreach time [expr {$side eq "" ? {early late} : $side eq "min" ? "early" : "late"}] {
+    foreach time [expr {$side eq "" ? {early late} : $side in {min early} ? "early" : "late"}] {
       dict set source_latency $clock $time $value
     }
   }

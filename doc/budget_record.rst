@@ -132,16 +132,17 @@ After the revision
 ------------------
 
 The revised set gives each interface the worst share of the eight
-instances plus 3% of the period, and a least delay 10 ps under the smallest
-measured one. Its clock source latency is a bracket for each corner (SS 305
-to 360 ps, TT 240 to 285 ps, FF 205 to 240 ps). The partition was taken
-again from synthesis to its views with it (run B1). Sign-off's groups sdc,
-constrained, slack, clocks and electrical pass on it, with +46.7 ps of setup
-slack (functional, SS) and +6.2 ps of hold slack (FF). The top was not
-closed again.
+instances plus 3% of the period (and a further 2% on inputs for a shorter
+partition tree), and a least delay 10 ps under the smallest measured one.
+Its clock source latency is a bracket for each corner (SS 305 to 360 ps,
+TT 240 to 285 ps, FF 205 to 240 ps). Both levels were closed again with it
+from a clean checkout in run R3: the partition from synthesis to its views,
+and the top on those views. The partition's whole sign-off run passed with
++37.4 ps of setup slack (functional, SS) and +12.7 ps of hold slack (FF).
 
-Flat timing of the R2 top with the B1 partition in all eight places, in
-slack in picoseconds:
+Flat timing of the R3 top with the R3 partition in all eight places, in
+slack in picoseconds (``make flat-timing`` on the sign-off runs' netlists
+and parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -152,74 +153,93 @@ slack in picoseconds:
      - shift SS setup / hold
      - shift FF setup / hold
    * - ``u_part0``
-     - 248.9 / 13.5
-     - 310.1 / 8.9
-     - 4814.6 / 13.5
-     - 4866.1 / 8.9
+     - 155.6 / 48.5
+     - 252.7 / 25.9
+     - 4711.6 / 48.5
+     - 4808.7 / 25.9
    * - ``u_part1``
-     - 66.5 / 22.1
-     - 221.9 / 9.5
-     - 4622.5 / 22.1
-     - 4777.9 / 9.5
+     - 114.6 / 46.0
+     - 224.0 / 24.0
+     - 4670.6 / 46.0
+     - 4780.0 / 24.0
    * - ``u_part2``
-     - 247.2 / 35.6
-     - 308.2 / 4.9
-     - 4803.2 / 35.6
-     - 4864.2 / 4.9
+     - 202.8 / 28.8
+     - 276.8 / 9.2
+     - 4758.8 / 28.8
+     - 4832.8 / 9.2
    * - ``u_part3``
-     - 63.7 / 45.9
-     - 210.5 / 8.4
-     - 4619.7 / 45.9
-     - 4766.5 / 8.4
+     - 75.3 / 57.4
+     - 183.9 / 24.8
+     - 4631.3 / 57.4
+     - 4739.9 / 24.8
    * - ``u_part4``
-     - 211.9 / 29.6
-     - 290.0 / 8.8
-     - 4767.9 / 29.6
-     - 4846.0 / 8.8
+     - 150.2 / 42.0
+     - 251.3 / 22.9
+     - 4706.2 / 42.0
+     - 4807.3 / 22.9
    * - ``u_part5``
-     - 104.7 / 27.1
-     - 211.8 / 12.8
-     - 4660.7 / 27.1
-     - 4767.8 / 12.8
+     - 120.7 / 41.6
+     - 219.2 / 23.1
+     - 4676.7 / 41.6
+     - 4775.2 / 23.1
    * - ``u_part6``
-     - 165.0 / 17.5
-     - 303.1 / 13.2
-     - 4795.2 / 17.5
-     - 4859.1 / 13.2
+     - 111.0 / 44.1
+     - 282.4 / 32.4
+     - 4771.9 / 44.1
+     - 4838.4 / 32.4
    * - ``u_part7``
-     - 84.0 / 18.0
-     - 185.6 / 10.4
-     - 3728.8 / 18.0
-     - 3830.4 / 10.4
+     - 68.9 / 41.6
+     - 170.7 / 30.1
+     - 3713.7 / 41.6
+     - 3815.5 / 30.1
 
-Every instance's ports keep positive slack in both modes at both corners.
-The worst overall flat slack is +19.6 ps setup (functional, SS) and +4.9 ps
-hold (FF), on ``u_part2``'s ``ext_req`` into ``u_column1.ext_req[0]``. Port
-setup slack rose at seven instances and fell at ``u_part6``, from 212.9 to
-165.0 ps. Its worst path is the same sample bit, which now passes six hold
-buffers inside the partition instead of three, because the partition's own
-input hold check carries the width of the clock latency bracket. Port hold slack at FF fell from 21.4 to 29.2 ps to 4.9 to 13.2 ps,
-because the partition now counts on the top's measured least delays instead
-of none.
+Every instance's port paths have positive slack in both modes at SS and
+FF. The least port setup slack is 68.9 ps at ``u_part7`` (functional, SS),
+against 41.5 ps at ``u_part3`` before the revision, and the least port hold
+slack 9.2 ps at ``u_part2`` (FF), against 21.4 ps at ``u_part4``.
 
-The B1 partition's tree reaches its registers 11 to 16 ps earlier than the
-R2 one, in flat timing at SS and FF, and every share moves by as much.
-Measured again in the R2 top (SS and FF, both modes), the input shares
-grew by 0.8 to 1.3% of the period and stay within their budgets (``blk``
-51.8% against 53.5%). Four least delays of outputs now lie under their
-budgets:
+The flat run as a whole is not clean. Its worst hold path is the sample
+link into the distributor, -7.5 ps at SS and -3.7 ps at FF
+(``smp_data[23]`` to ``u_distributor.link_data[23]``). The top's input
+budget counts from the mean clock arrival at the registers. In flat timing
+that mean is taken over all 84,000 registers, the partitions' among them
+(490 ps at SS), while the distributor's registers clock at 567 ps. The
+top's own sign-off, whose mean is taken over the top's registers, passes.
 
-============ ============ ============= ==========
-Interface    Budget       Measured      Instance
-============ ============ ============= ==========
-``ext_`` out 5 ps         3.2 ps (SS)   ``u_part0``
-``lms_`` out 4 ps         2.7 ps (SS)   ``u_part7``
-``dcs_`` out 8 ps         6.7 ps (SS)   ``u_part7``
-``scan_out`` -7 ps        -7.4 ps (SS)  ``u_part0``
-============ ============ ============= ==========
+The port budget measurement (``make port-budget``) on the R3 layouts shows
+what the re-closed top uses against the revised set. Every setup share lies
+within its budget. Four least delays lie under their hold budgets, and the
+late edge of the clock bracket is exceeded, because the top's tree, balanced
+to the partition's shorter insertion, now reaches the ``clk`` pins later:
 
-The flat hold slack of these paths stays positive, because the partition's
-own port checks get no common-path credit for the clock latency bracket.
-The top's spine registers are balanced to the partition's insertion, so a
-top closed again on the B1 views should move the shares back. That top run
-and its flat timing have not been made.
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Revised set
+     - Measured on R3
+   * - ``dcs_`` out, least delay
+     - 8 ps
+     - 4.6 ps (``u_part2``, FF)
+   * - ``ext_gnt`` in, least delay
+     - 38 ps
+     - 36.3 ps (``u_part7``, FF)
+   * - ``rst_n`` in, least delay
+     - 37 ps
+     - 26.3 ps (``u_part1``, FF)
+   * - ``scan_in`` in, least delay
+     - 38 ps
+     - 23.2 ps (``u_part7``, FF)
+   * - ``clk`` arrival, SS
+     - 305 to 360 ps
+     - 321.6 to 373.7 ps
+   * - ``clk`` arrival, TT
+     - 240 to 285 ps
+     - 252.3 to 293.1 ps
+   * - ``clk`` arrival, FF
+     - 205 to 240 ps
+     - 213.2 to 247.3 ps
+
+The partition's hold closure counted on these least delays, and flat
+timing, which needs no budget, still finds every instance's port hold
+positive. The set is not revised a second time.

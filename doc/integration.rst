@@ -7,8 +7,8 @@ Zigzag-TEQ is integrated as the top level ``zigzag_teq``, a strip of
 on the left edge and the decision link leaves on the right edge, both at the
 spine's height, and ``clk`` enters at the lower-left corner beside the front
 end. Ports, frames and registers are given in the Zigzag-TEQ interface
-document. Every figure below names the run that produced it, and run R2 is
-described in the run table (Runs).
+document. Every figure below names the run that produced it, and runs R2
+and R3 are described in the run table (Runs).
 
 Placement
 ---------
@@ -109,14 +109,14 @@ in each rail is shared out as below. A sparser bump array raises the top's
 share.
 
 =========== ====== ============================
-Level       Limit  R2, VDD / VSS
+Level       Limit  R3, VDD / VSS
 =========== ====== ============================
 partition   1%     0.38% / 0.39%
 top         2%     1.48% / 1.53%
-sum         3%     1.86% / 1.92%
+sum         3%     1.87% / 1.92%
 =========== ====== ============================
 
-The figures are those of the sign-off runs of R2 and of the project's IR sum
+The figures are those of the sign-off runs of R3 and of the project's IR sum
 check on them.
 
 Clock
@@ -133,17 +133,15 @@ outer FEC, because the link budgets count from the mean clock arrival at the
 port registers.
 
 Insertion through both levels, from the top's ``clk`` pin to the latest flop
-or SRAM clock pin in any partition, was 573.5 ps and skew 76.1 ps at SS, both
-nominal (run R2, clock tree check). The limits are 650 ps and 120 ps.
+or SRAM clock pin in any partition, was 571.5 ps and skew 73.6 ps at SS, both
+nominal (run R3, clock tree check). The limits are 650 ps and 120 ps.
 
 The partition constraint set assumes a source latency at the partition's
 ``clk`` pin, which stands for the top's tree. The table compares that
 assumption with the clock arrival that each instance measured in the top's
 final layout. Arrivals are the early and late values with the 5% derates, in
-ps, from the hand-off session of each corner (``make handoff`` on the layouts
-and parasitics of run R2). When the revised constraint set is landed, the
-row "assumed" and the measured rows are replaced with the figures of the run
-that closes with it.
+ps, from the port budget measurement (``make port-budget``) on the layouts
+and parasitics of run R3.
 
 .. list-table::
    :header-rows: 1
@@ -160,42 +158,44 @@ that closes with it.
      - 305 to 360
      - 240 to 285
      - 205 to 240
-   * - ``u_part0`` (R2)
-     - 307.8 to 348.6
-     - 241.1 to 273.2
-     - 203.2 to 230.1
-   * - ``u_part1`` (R2)
-     - 307.8 to 348.7
-     - 241.2 to 273.3
-     - 203.3 to 230.1
-   * - ``u_part2`` (R2)
-     - 305.6 to 346.2
-     - 239.5 to 271.4
-     - 201.9 to 228.6
-   * - ``u_part3`` (R2)
-     - 305.8 to 346.5
-     - 239.7 to 271.6
-     - 202.1 to 228.8
-   * - ``u_part4`` (R2)
-     - 311.4 to 352.7
-     - 244.6 to 277.0
-     - 206.6 to 233.8
-   * - ``u_part5`` (R2)
-     - 311.7 to 353.1
-     - 244.9 to 277.4
-     - 206.9 to 234.1
-   * - ``u_part6`` (R2)
-     - 308.1 to 349.0
-     - 241.6 to 273.7
-     - 203.7 to 230.6
-   * - ``u_part7`` (R2)
-     - 307.9 to 348.7
-     - 241.4 to 273.4
-     - 203.5 to 230.4
+   * - ``u_part0`` (R3)
+     - 322.0 to 367.0
+     - 252.7 to 288.2
+     - 213.7 to 243.4
+   * - ``u_part1`` (R3)
+     - 321.6 to 366.5
+     - 252.3 to 287.7
+     - 213.2 to 242.9
+   * - ``u_part2`` (R3)
+     - 321.8 to 367.4
+     - 253.2 to 289.1
+     - 214.7 to 244.9
+   * - ``u_part3`` (R3)
+     - 321.9 to 367.5
+     - 253.3 to 289.2
+     - 214.7 to 244.9
+   * - ``u_part4`` (R3)
+     - 328.0 to 373.7
+     - 257.2 to 293.1
+     - 217.1 to 247.3
+   * - ``u_part5`` (R3)
+     - 327.7 to 373.4
+     - 256.9 to 292.8
+     - 216.8 to 246.9
+   * - ``u_part6`` (R3)
+     - 323.7 to 368.6
+     - 253.2 to 288.5
+     - 213.6 to 243.1
+   * - ``u_part7`` (R3)
+     - 323.5 to 368.4
+     - 253.0 to 288.3
+     - 213.4 to 242.9
 
-Note that at SS every instance sees 56 to 103 ps more than the 250 ps that
-the R2 set assumes, and at FF up to 48 ps less. The eight instances agree
-within 6.1 ps at each corner.
+The revised bracket was set from run R2. The top of run R3, whose tree
+is balanced to the shorter insertion of the partition closed with the
+revised set, reaches the pins up to 13.7 ps after the bracket's late edge
+at SS (Budget record, section After the revision). The eight instances
+agree within 7.2 ps at each corner.
 
 Reset
 -----
@@ -379,12 +379,14 @@ Known limitations
   in run R2, table above). With separate early and late source latencies the
   outputs also lose the width of that bracket. The reference-pin files keep
   both.
-- The partition's source latency of 250 ps lies below the arrival that every
-  instance measured at SS (Clock, above). The budget revision of the
-  partition constraint set is still to be made (Budget record).
-- The top is not signed off. Its whole sign-off run of R2 is open on the
-  throughput goal and the mutant score, and its DRC was judged on a sample
-  of windows (README, section What is closed and open).
+- The revised partition set's clock bracket was set from run R2, and the
+  top of run R3 reaches the partitions' ``clk`` pins up to 13.7 ps after its
+  late edge (Clock, above). Four of its least delays are not met by the
+  top either (Budget record, section After the revision).
+- Both levels pass their whole sign-off runs of R3, but flat timing across
+  both levels misses hold by 7.5 ps on the sample link, so the design is not
+  signed off as a whole. DRC was judged on a sample of windows (README,
+  section What is closed and open).
 - The SPEF files have no parasitics for drivers without a load, which are the
   unread configuration inputs and the unused sum and carry outputs of
   adders.

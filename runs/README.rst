@@ -147,6 +147,33 @@ repaired.
      -
      -
      - every instance's port slack positive (budget record)
+   * - R3 partition
+     - aaa9c59
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - 40,305 cells synthesized, 46,590 placed
+   * - R3 top
+     - aaa9c59
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +10.1
+     - 0
+     - +0.1 (FF)
+     - 182 tracks at global route, 165 after repair, spine centre
+     - 0
+     - 42,814 cells synthesized, 61,280 placed, 651.9 x 245.2 um
+   * - R3 flat
+     - aaa9c59
+     - flat timing of both levels, routed, revised constraint set
+     - +8.8
+     - 0
+     - -7.5 (SS), sample link
+     -
+     -
+     - every instance's port slack positive (budget record)
 
 Records
 -------
@@ -158,3 +185,4 @@ Records
 - Whole sign-off runs (R2)
 - Hold buffers and spine overflow (H1)
 - Port budget revision (B1)
+- Release 1.0 (R3)

@@ -1,36 +1,38 @@
 name,figure,value
-teq_partition,bench_cycles,3737
+teq_partition,bench_cycles,3740
 teq_partition,bench_decoder_idle_cycles,271
 teq_partition,bench_net_symbols_per_cycle,6.99
 teq_partition,bench_pass2_stall_cycles,112
+teq_partition,bench_sample_wait_cycles,224
 teq_partition,bench_turnaround_cycles,18
-teq_partition,cell_area_um2,7505.03
+teq_partition,cell_area_um2,7367.93
 teq_partition,core_area_um2,15411.9
 teq_partition,die_area_um2,15411.9
 teq_partition,excepted_endpoints,0
 teq_partition,exceptions,1
-teq_partition,hold_slack_ns,0.010647
+teq_partition,hold_slack_ns,0.012701
 teq_partition,period_ns,0.888
-teq_partition,power_mw,35.8531
-teq_partition,setup_slack_ns,0.016108
-teq_partition,synth_cells,40534
+teq_partition,power_mw,35.8998
+teq_partition,setup_slack_ns,0.037373
+teq_partition,synth_cells,40305
 teq_partition,timed_endpoints,37818
-teq_partition,wire_length_um,238848
-zigzag_teq,bench_cycles,3737
+teq_partition,wire_length_um,244440
+zigzag_teq,bench_cycles,3740
 zigzag_teq,bench_decoder_idle_cycles,271
 zigzag_teq,bench_net_symbols_per_cycle,6.99
 zigzag_teq,bench_pass2_stall_cycles,112
+zigzag_teq,bench_sample_wait_cycles,224
 zigzag_teq,bench_turnaround_cycles,18
-zigzag_teq,cell_area_um2,9908.67
+zigzag_teq,cell_area_um2,9583.74
 zigzag_teq,core_area_um2,31681.8
 zigzag_teq,die_area_um2,159817
 zigzag_teq,excepted_endpoints,4
 zigzag_teq,exceptions,3
-zigzag_teq,hold_slack_ns,0.009299
+zigzag_teq,hold_slack_ns,0.000143
 zigzag_teq,max_delays_ns,0.888
 zigzag_teq,period_ns,0.888
-zigzag_teq,power_mw,308.497
-zigzag_teq,setup_slack_ns,0.020236
-zigzag_teq,synth_cells,42050
-zigzag_teq,timed_endpoints,54622
-zigzag_teq,wire_length_um,833101
+zigzag_teq,power_mw,308.779
+zigzag_teq,setup_slack_ns,0.010112
+zigzag_teq,synth_cells,42814
+zigzag_teq,timed_endpoints,55006
+zigzag_teq,wire_length_um,807765

@@ -1,0 +1,98 @@
+Release 1.0 (R3)
+================
+
+Run R3 is ``make signoff`` from a clean checkout of commit aaa9c59, with an
+empty build folder: synthesis and layout of both levels to GDS, the sign-off
+command's whole run at each level with ``--record``, the hand-off views
+and their read-back, and the project's own checks. Its RTL is that of the
+status change (design review, row S1), its constraints the revised
+partition set (Zigzag-TEQ plan, section Constraints) and its flow that of
+run H1, with scan chains in clock order.
+
+The port budget measurement of the run's own make target stopped on the
+partition's ``clk`` pin, which now drives two buffers of the partition's
+tree where the script expected one. The script was corrected at commit
+46c93db and run again on the same sign-off outputs. The late-partition
+fault case of the clock tree check had the same cause and the same fix.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``teq_partition``
+     - ``zigzag_teq``
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack, functional, SS
+     - +37.4 ps
+     - +10.1 ps
+   * - hold slack, FF
+     - +12.7 ps
+     - +0.1 ps
+   * - static IR drop, VDD
+     - 0.39%
+     - 1.48%
+   * - mutants caught, all / control
+     - 26 of 30 / 14 of 20
+     - 26 of 30 / 14 of 20
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+     - 99.7% / 99.5%
+   * - cells synthesized / placed
+     - 40,305 / 46,590
+     - 42,814 / 61,280 (363,605 over all levels)
+   * - clock skew inside the level
+     - 22.1 ps
+     - 50.8 ps
+   * - router violations
+     - 0
+     - 0
+   * - global route overflow, first / after repair
+     - 0 / 0 tracks
+     - 182 / 165 tracks
+
+The top's whole run was first killed by the kernel for lack of memory
+while another job ran beside it, after its coverage check. It was run again
+alone on the same build (``signoff run signoff/zigzag_teq.toml --record``),
+and the project's own checks followed by their make targets on the same
+outputs. The hand-off's plain SDC files stopped on the revised set's early
+and late source latency, which the writer did not yet convert. The writer
+was corrected at commit 82cf3ac and the hand-off built and read back again
+from the same layouts, so its manifest names commit aaa9c59 with a changed
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on R3
+   * - flat timing, both levels, both modes, SS and FF
+     - open: setup +8.8 ps, hold -7.5 ps (SS) and -3.7 ps (FF) on the sample
+       link; every instance's port paths positive (Budget record)
+   * - port budgets
+     - every setup share within its budget; four least delays under their
+       hold budgets, and the clock bracket's late edge exceeded by up to
+       13.7 ps (Budget record)
+   * - clock insertion and skew through the hierarchy
+     - 571.5 ps and 73.6 ps at SS, 438.8 and 58.9 at TT, 364.0 and 52.8 at
+       FF, 84,496 sinks; pass
+   * - IR drop sum, VDD / VSS
+     - 1.87% / 1.92%; pass
+   * - floorplan and SLVT
+     - utilization 64.3%, channels 8.208 um, SLVT 13.6% and 12.9%; pass
+   * - four-state reset, scan shift, unit benches
+     - pass (6,118 cycles; 10,816 shifts; 27 of 27 runs)
+   * - equivalence of the final netlists
+     - both levels equivalent
+   * - hand-off views and read-back
+     - 32 files in the manifest (``runs/handoff_manifest.txt``, written by
+       ``flow/manifest.py``); every view read back (27 passing lines); pass
+
+The sign-off command's release bars (``make release``) were not run.
+
+Short excerpts of both reports, written by ``runs/excerpt.py``, are in
+``runs/excerpts/``, and the figures of both runs in ``runs/signoff.csv``.

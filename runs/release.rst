@@ -94,5 +94,13 @@ tree.
 
 The sign-off command's release bars (``make release``) were not run.
 
+The landing's checks (``make test``, run by ``.ci/run`` from a clean clone
+of commit 7b4746e with an empty home folder) passed 25 of 25 steps in 35
+minutes, the flat timing step as pending, with the simulation, mutant and
+flow lanes side by side. The same checks run one after another took about
+50 minutes before, without the partition's coverage and mutants. The aim
+of 30 minutes is not met: the sign-off command's layout groups of the two
+levels (20 and 26 minutes) are the longest steps.
+
 Short excerpts of both reports, written by ``runs/excerpt.py``, are in
 ``runs/excerpts/``, and the figures of both runs in ``runs/signoff.csv``.

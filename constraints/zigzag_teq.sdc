@@ -35,9 +35,19 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set at [at_mean_arrival clk]
 
+# Inputs' hold counts from two references. This level's own timing takes
+# the mean clock arrival over the registers that it sees, the spine's;
+# flat timing of both levels takes the mean over every register, the
+# partitions' too. The layout's tree holds the skew between the two groups
+# to 40 ps, so their means can lie up to 40 ps apart (run R3: the flat
+# reference came 12.2 ps earlier at SS and 4.0 ps at FF). A least input
+# delay of -40 ps keeps hold met against either reference. It tightens the
+# specification's least delay of 0; the greatest delays are as specified.
+set input_hold_gap -40
+
 # sample link in
 set_input_delay {*}$at -max 320 [get_ports {smp_data* smp_type* smp_valid}]
-set_input_delay {*}$at -min 0 [get_ports {smp_data* smp_type* smp_valid}]
+set_input_delay {*}$at -min $input_hold_gap [get_ports {smp_data* smp_type* smp_valid}]
 
 # decision link out
 set_output_delay {*}$at -max 445 [get_ports {dec_data* dec_type* dec_valid}]
@@ -46,7 +56,7 @@ set_output_delay {*}$at -min 0 [get_ports {dec_data* dec_type* dec_valid}]
 # Scan. The chains end in the partitions' lockup latches, which launch on
 # the falling edge, so scan_out leaves the tester a tenth of the period.
 set_input_delay {*}$at -max [expr {0.30 * $period}] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$at -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$at -min $input_hold_gap [get_ports {scan_en scan_in*}]
 set_output_delay {*}$at -max [expr {0.10 * $period}] [get_ports scan_out*]
 set_output_delay {*}$at -min 0 [get_ports scan_out*]
 

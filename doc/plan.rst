@@ -520,6 +520,12 @@ Constraints
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV. The sample link has an input delay of 320 ps and the decision link an
 output delay of 445 ps, both from the mean clock arrival at the registers.
+The top's least input delay is -40 ps on the sample link and the scan
+inputs, tighter than the specified 0: the top's own timing takes the mean
+over the spine's registers, flat timing over every register, the
+partitions' too, and the layout's tree holds the skew between the two
+groups to 40 ps. In run R3, with a least delay of 0, the two means lay
+12.2 ps apart at SS and hold on the sample link failed flat by 7.5 ps.
 
 One partition constraint set serves all eight instances. It was first
 written from the registered boundary, with 60% of the period outside every

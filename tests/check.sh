@@ -80,11 +80,18 @@ flow_lane() {
     step flow_partition make -s partition-final
     step flow_top make -s top-final
 
+    # the proofs need only the flow's netlists; the equivalence fault reuses
+    # the partition's proof folder, so it follows the proofs
+    { step equivalence make -s equivalence; step faults_equivalence make -s equivalence-fault; } &
+    local proofs=$!
+
     together \
         "early_partition signoff run signoff/teq_partition.toml --early build/flow/teq_partition/6_placed.def -j $jobs --out $out/early_partition" \
         "early_top signoff run signoff/zigzag_teq.toml --early build/flow/zigzag_teq/6_placed.def -j $jobs --out $out/early_top" \
-        "layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack,sdc,constrained -j $jobs --out $out/layout_partition" \
-        "layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack,sdc,constrained -j $jobs --out $out/layout_top" \
+        "layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack -j $jobs --out $out/layout_partition" \
+        "layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack -j $jobs --out $out/layout_top" \
+        "sdc_partition signoff run signoff/teq_partition.toml --only sdc,constrained -j $jobs --out $out/sdc_partition" \
+        "sdc_top signoff run signoff/zigzag_teq.toml --only sdc,constrained -j $jobs --out $out/sdc_top" \
         "floorplan make -s check-floorplan" \
         "scan_shift make -s scanshift"
 
@@ -92,15 +99,14 @@ flow_lane() {
         "flat_timing flat_timing_or_pending $out/layout_partition $out/layout_top $out/flat" \
         "port_budget make -s port-budget FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
         "clock_tree make -s clock-tree CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree" \
-        "equivalence make -s equivalence" \
         "faults_layout make -s check-floorplan-faults" \
         "faults_scan_shift make -s scanshift-fault"
 
-    # each own check fails on its damaged inputs
+    # each own check on the layouts fails on its damaged inputs
     together \
         "faults_clock_tree env CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree make -s clock-tree-faults" \
-        "faults_port_budget make -s port-budget-faults FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
-        "faults_equivalence make -s equivalence-fault"
+        "faults_port_budget make -s port-budget-faults FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat"
+    wait $proofs
 }
 
 start=$SECONDS
@@ -114,7 +120,7 @@ wait $simulation $mutants $flow
 
 # summary in a fixed order, with the last lines of each failure
 order="lock bench_top bench_partition unit_benches four_state flow_partition flow_top
-  early_partition early_top layout_partition layout_top floorplan flat_timing port_budget clock_tree
+  early_partition early_top layout_partition layout_top sdc_partition sdc_top floorplan flat_timing port_budget clock_tree
   scan_shift equivalence faults_layout faults_clock_tree faults_port_budget faults_simulation
   faults_scan_shift faults_equivalence
   mutants_top mutants_partition"

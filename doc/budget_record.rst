@@ -205,6 +205,7 @@ budget counts from the mean clock arrival at the registers. In flat timing
 that mean is taken over all 84,000 registers, the partitions' among them
 (490 ps at SS), while the distributor's registers clock at 567 ps. The
 top's own sign-off, whose mean is taken over the top's registers, passes.
+Run R4 (below) mends it.
 
 The port budget measurement (``make port-budget``) on the R3 layouts shows
 what the re-closed top uses against the revised set. Every setup share lies
@@ -243,3 +244,140 @@ to the partition's shorter insertion, now reaches the ``clk`` pins later:
 The partition's hold closure counted on these least delays, and flat
 timing, which needs no budget, still finds every instance's port hold
 positive. The set is not revised a second time.
+
+Run R4: the top's input hold against both references
+----------------------------------------------------
+
+The flat miss of R3 on the sample link came from the top's least input
+delay of 0, counted from the mean clock arrival over the registers that the
+top's own timing sees. Flat timing takes the mean over every register, the
+partitions' included, and that reference came 12.2 ps earlier at SS (4.0
+ps at FF). The top's least input delay on the sample link and the scan
+inputs is now -40 ps, the skew that the layout's tree allows between the
+spine's registers and the partitions' (Zigzag-TEQ plan, section
+Constraints). The partition and its set are unchanged. Run R4 is ``make
+signoff`` from a clean checkout of commit 782a4a4.
+
+Flat timing of the R4 top with the R4 partition in all eight places, in
+slack in picoseconds (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 157.4 / 50.9
+     - 251.5 / 30.0
+     - 4713.4 / 50.9
+     - 4807.5 / 30.0
+   * - ``u_part1``
+     - 76.8 / 45.8
+     - 210.8 / 26.5
+     - 4632.8 / 45.8
+     - 4766.8 / 26.5
+   * - ``u_part2``
+     - 194.2 / 67.6
+     - 267.3 / 31.1
+     - 4750.2 / 67.6
+     - 4823.3 / 31.1
+   * - ``u_part3``
+     - 81.6 / 64.4
+     - 199.6 / 30.9
+     - 4637.6 / 64.4
+     - 4755.6 / 30.9
+   * - ``u_part4``
+     - 140.4 / 43.2
+     - 253.1 / 22.1
+     - 4696.4 / 43.2
+     - 4809.1 / 22.1
+   * - ``u_part5``
+     - 106.4 / 51.9
+     - 224.7 / 23.9
+     - 4662.4 / 51.9
+     - 4780.7 / 23.9
+   * - ``u_part6``
+     - 135.2 / 50.9
+     - 290.4 / 34.6
+     - 4765.5 / 50.9
+     - 4846.4 / 34.6
+   * - ``u_part7``
+     - 67.8 / 46.2
+     - 181.7 / 35.3
+     - 3712.6 / 46.2
+     - 3826.5 / 35.3
+   * - whole run
+     - 11.3 / 20.2
+     - 181.7 / 7.2
+     - 733.5 / 20.2
+     - 806.4 / 7.2
+
+Every figure is positive: the whole flat run, all eight instances and the
+top, in both modes at SS and FF. The least port setup slack is 67.8 ps at
+``u_part7`` (functional, SS) and the least port hold slack 22.1 ps at
+``u_part4`` (FF). The sample link's hold, -7.5 ps in R3, is no longer the
+worst hold path; the whole run's worst hold is 20.2 ps at SS and 7.2 ps at
+FF.
+
+The budgets are still not all kept. ``runs/budget_compare.py`` sets the
+port budget measurement of R4 (``make port-budget``) against the revised
+set; its output is ``runs/excerpts/port_budget_r4.txt``, and on the R3 logs
+it gives the R3 table above. In R4 the top's tree reached the ``clk`` pins
+later again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Revised set
+     - Measured on R4
+   * - ``rst_n`` in, least delay
+     - 37 ps
+     - 33.9 ps (``u_part4``, FF)
+   * - ``blk_`` in, least delay
+     - 37 ps
+     - 33.7 ps (``u_part3``, FF)
+   * - ``ext_gnt`` in, least delay
+     - 38 ps
+     - 32.7 ps (``u_part7``, FF)
+   * - ``pri_`` in, least delay
+     - 26 ps
+     - 25.5 ps (``u_part1``, FF)
+   * - ``dcs_take`` in, least delay
+     - 33 ps
+     - 27.5 ps (``u_part1``, FF)
+   * - ``scan_in`` in, least delay
+     - 38 ps
+     - 18.1 ps (``u_part7``, FF)
+   * - ``sts_`` out, setup share
+     - 47%
+     - 47.2% (``u_part7``, SS)
+   * - ``clk`` arrival, SS
+     - 305 to 360 ps
+     - 320.4 to 381.5 ps
+   * - ``clk`` arrival, TT
+     - 240 to 285 ps
+     - 254.4 to 300.4 ps
+   * - ``clk`` arrival, FF
+     - 205 to 240 ps
+     - 217.4 to 253.9 ps
+
+``dcs_`` out, short in R3, keeps its budget in R4 (22.5 ps against 8),
+since the later pins give the partition's outputs more time before the
+spine's registers capture them. The inputs lose the same time.
+
+The cause is the clock, not the port wiring. The top's tree balances the
+partitions' registers against the spine's, and the partition's own tree
+is shorter since the revision, so the pins are reached later: at SS 320.4
+to 381.5 ps in R4, against 308.9 to 357.1 ps in R2, from which the bracket
+was set. The spread between the column pairs grew from 6.2 ps (R2) to
+17.1 ps (late edges: ``u_part2`` and ``u_part3`` at 364.4 to 364.6 ps,
+``u_part4`` and ``u_part5`` at 381.2 to 381.5 ps). With the 5% derates the eight pins
+span 61.1 ps at SS, more than the bracket's 55 ps, so no shift of the
+whole tree alone would bring them inside it. Keeping the set needs the
+top's tree to reach the pins earlier and closer together: a top-level
+change that was not made here. The miss is listed in ``signoff/pending``
+(``port_budget``), and the set is not revised a second time.

@@ -8,7 +8,7 @@ on the left edge and the decision link leaves on the right edge, both at the
 spine's height, and ``clk`` enters at the lower-left corner beside the front
 end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
-and R3 are described in the run table (Runs).
+to R4 are described in the run table (Runs).
 
 Placement
 ---------
@@ -109,14 +109,14 @@ in each rail is shared out as below. A sparser bump array raises the top's
 share.
 
 =========== ====== ============================
-Level       Limit  R3, VDD / VSS
+Level       Limit  R4, VDD / VSS
 =========== ====== ============================
 partition   1%     0.38% / 0.39%
 top         2%     1.48% / 1.53%
 sum         3%     1.87% / 1.92%
 =========== ====== ============================
 
-The figures are those of the sign-off runs of R3 and of the project's IR sum
+The figures are those of the sign-off runs of R4 and of the project's IR sum
 check on them.
 
 Clock
@@ -133,15 +133,15 @@ outer FEC, because the link budgets count from the mean clock arrival at the
 port registers.
 
 Insertion through both levels, from the top's ``clk`` pin to the latest flop
-or SRAM clock pin in any partition, was 571.5 ps and skew 73.6 ps at SS, both
-nominal (run R3, clock tree check). The limits are 650 ps and 120 ps.
+or SRAM clock pin in any partition, was 568.1 ps and skew 71.0 ps at SS, both
+nominal (run R4, clock tree check). The limits are 650 ps and 120 ps.
 
 The partition constraint set assumes a source latency at the partition's
 ``clk`` pin, which stands for the top's tree. The table compares that
 assumption with the clock arrival that each instance measured in the top's
 final layout. Arrivals are the early and late values with the 5% derates, in
 ps, from the port budget measurement (``make port-budget``) on the layouts
-and parasitics of run R3.
+and parasitics of run R4.
 
 .. list-table::
    :header-rows: 1
@@ -158,44 +158,44 @@ and parasitics of run R3.
      - 305 to 360
      - 240 to 285
      - 205 to 240
-   * - ``u_part0`` (R3)
-     - 322.0 to 367.0
-     - 252.7 to 288.2
-     - 213.7 to 243.4
-   * - ``u_part1`` (R3)
-     - 321.6 to 366.5
-     - 252.3 to 287.7
-     - 213.2 to 242.9
-   * - ``u_part2`` (R3)
-     - 321.8 to 367.4
-     - 253.2 to 289.1
-     - 214.7 to 244.9
-   * - ``u_part3`` (R3)
-     - 321.9 to 367.5
-     - 253.3 to 289.2
-     - 214.7 to 244.9
-   * - ``u_part4`` (R3)
-     - 328.0 to 373.7
-     - 257.2 to 293.1
-     - 217.1 to 247.3
-   * - ``u_part5`` (R3)
-     - 327.7 to 373.4
-     - 256.9 to 292.8
-     - 216.8 to 246.9
-   * - ``u_part6`` (R3)
-     - 323.7 to 368.6
-     - 253.2 to 288.5
-     - 213.6 to 243.1
-   * - ``u_part7`` (R3)
-     - 323.5 to 368.4
-     - 253.0 to 288.3
-     - 213.4 to 242.9
+   * - ``u_part0`` (R4)
+     - 325.9 to 370.1
+     - 259.0 to 294.3
+     - 221.7 to 251.8
+   * - ``u_part1`` (R4)
+     - 326.0 to 370.1
+     - 259.0 to 294.4
+     - 221.7 to 251.9
+   * - ``u_part2`` (R4)
+     - 320.6 to 364.6
+     - 254.6 to 289.6
+     - 217.6 to 247.4
+   * - ``u_part3`` (R4)
+     - 320.4 to 364.4
+     - 254.4 to 289.4
+     - 217.4 to 247.2
+   * - ``u_part4`` (R4)
+     - 335.9 to 381.5
+     - 264.5 to 300.4
+     - 223.6 to 253.9
+   * - ``u_part5`` (R4)
+     - 335.6 to 381.2
+     - 264.3 to 300.2
+     - 223.4 to 253.6
+   * - ``u_part6`` (R4)
+     - 332.2 to 377.3
+     - 260.9 to 296.4
+     - 220.3 to 250.1
+   * - ``u_part7`` (R4)
+     - 332.2 to 377.2
+     - 260.9 to 296.3
+     - 220.3 to 250.1
 
-The revised bracket was set from run R2. The top of run R3, whose tree
+The revised bracket was set from run R2. The top of run R4, whose tree
 is balanced to the shorter insertion of the partition closed with the
-revised set, reaches the pins up to 13.7 ps after the bracket's late edge
-at SS (Budget record, section After the revision). The eight instances
-agree within 7.2 ps at each corner.
+revised set, reaches the pins up to 21.5 ps after the bracket's late edge
+at SS (Budget record, section Run R4). The eight instances agree within
+17.1 ps at SS, where R2's agreed within 6.2 ps.
 
 Reset
 -----
@@ -380,13 +380,17 @@ Known limitations
   outputs also lose the width of that bracket. The reference-pin files keep
   both.
 - The revised partition set's clock bracket was set from run R2, and the
-  top of run R3 reaches the partitions' ``clk`` pins up to 13.7 ps after its
-  late edge (Clock, above). Four of its least delays are not met by the
-  top either (Budget record, section After the revision).
-- Both levels pass their whole sign-off runs of R3, but flat timing across
-  both levels misses hold by 7.5 ps on the sample link, so the design is not
-  signed off as a whole. DRC was judged on a sample of windows (README,
-  section What is closed and open).
+  top of run R4 reaches the partitions' ``clk`` pins up to 21.5 ps after its
+  late edge (Clock, above). Six of its input least delays and one setup
+  share are not met by the top either (Budget record, section Run R4).
+  Flat timing across both levels, which needs no budget, is positive.
+- Both levels pass their whole sign-off runs of R4, and flat timing across
+  both levels is positive in both modes at SS and FF. DRC was judged on a
+  sample of windows (README, section What is closed and open).
+- The top's least input delay on the sample link and the scan inputs is
+  -40 ps, tighter than the specified 0, so that hold holds against the mean
+  over every register as well as the spine's (Zigzag-TEQ plan, section
+  Constraints). The hand-off SDC files carry it.
 - The SPEF files have no parasitics for drivers without a load, which are the
   unread configuration inputs and the unused sum and carry outputs of
   adders.

@@ -174,6 +174,33 @@ repaired.
      -
      -
      - every instance's port slack positive (budget record)
+   * - R4 partition
+     - 782a4a4
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - 40,305 cells synthesized, 46,590 placed
+   * - R4 top
+     - 782a4a4
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +12.9
+     - 0
+     - +7.1 (FF)
+     - 214 tracks at global route, 297 after repair, spine centre
+     - 0
+     - 42,814 cells synthesized, 60,902 placed, 651.9 x 245.2 um
+   * - R4 flat
+     - 782a4a4
+     - flat timing of both levels, routed, revised constraint set
+     - +11.3
+     - 0
+     - +7.2 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF
 
 Records
 -------
@@ -185,4 +212,4 @@ Records
 - Whole sign-off runs (R2)
 - Hold buffers and spine overflow (H1)
 - Port budget revision (B1)
-- Release 1.0 (R3)
+- Releases 1.0 (R3) and 1.1 (R4)

@@ -187,6 +187,16 @@ and their repair, not the straps or the crowding of cells.
      - 33 tracks
      - 54 tracks
 
+A fourth attempt, judged at global route on the flow of commit 782a4a4
+(run R4's constraints), opened M8, the next layer along x, to the top's
+signals (signal layers M2 to M8, M8 holding back a tenth like M4 and M6).
+The first route fell from 214 tracks to 3 and the route after repair from
+297 to 12, with M8 8.3% used and detailed routing clean. That
+confirms the cause: the spine's buses run along x, and the layers that run
+that way below M8 are full at the spine's centre. The trial is not kept,
+since the specification gives the top M1 to M7 for signals and M8 and M9
+for the supply (the locked ``top_layer`` of M7).
+
 Open
 ----
 

@@ -1,5 +1,98 @@
+Releases
+========
+
+Release 1.1 (R4)
+----------------
+
+Run R4 is ``make signoff`` from a clean checkout of commit 782a4a4, with an
+empty build folder, in a scratch folder where the sign-off command's lock
+check finds no locked files to compare and prints n/a; ``signoff lock`` in
+the project's working copy passes (LOCK PASS, 2 of 2 files). It differs
+from R3 only in the top's least input delay of -40 ps on the sample link
+and scan inputs (Zigzag-TEQ plan, section Constraints). The partition came
+out as in R3, with the same cells, slack, drop and coverage; its mutant run
+caught 27 of 30 where R3's caught 26. The only change in the
+run's tree is ``runs/signoff.csv``, which the run's own ``--record``
+writes, so the hand-off manifest names commit 782a4a4 with a changed tree.
+The whole run took 68 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``teq_partition``
+     - ``zigzag_teq``
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup slack, functional, SS
+     - +37.4 ps
+     - +12.9 ps
+   * - hold slack, worst corner
+     - +12.7 ps (FF)
+     - +7.1 ps (FF)
+   * - static IR drop, VDD / VSS
+     - 0.38% / 0.39%
+     - 1.48% / 1.53%
+   * - mutants caught, all / control
+     - 27 of 30 / 14 of 20
+     - 26 of 30 / 14 of 20
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+     - 99.7% / 99.5%
+   * - cells synthesized / placed
+     - 40,305 / 46,590
+     - 42,814 / 60,902 (363,605 over all levels)
+   * - hold buffers inserted by the flow
+     - as R3
+     - 5,274
+   * - clock skew inside the level
+     - 22.1 ps
+     - 50.4 ps
+   * - router violations
+     - 0
+     - 0
+   * - global route overflow, first / after repair
+     - 0 / 0 tracks
+     - 214 / 297 tracks
+   * - RTL against netlist, points on random simulation
+     - 956 of 27,386
+     - 191 of 39,707
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on R4
+   * - flat timing, both levels, both modes, SS and FF
+     - pass: whole run +11.3 / +20.2 ps (SS) and +181.7 / +7.2 ps (FF),
+       setup / hold; every instance positive, least port slack 67.8 ps
+       setup and 22.1 ps hold (Budget record, section Run R4)
+   * - port budgets
+     - the measurement passes; against the revised set six input least
+       delays are short by 0.5 to 19.9 ps, one setup share is 0.2% over,
+       and the ``clk`` pins arrive up to 21.5 ps after the bracket's late
+       edge at SS (``runs/excerpts/port_budget_r4.txt``; pending)
+   * - clock insertion and skew through the hierarchy
+     - 568.1 ps and 71.0 ps at SS, 435.9 and 49.3 at TT, 362.3 and 42.8 at
+       FF, 84,496 sinks; pass
+   * - IR drop sum, VDD / VSS
+     - 1.87% / 1.92%; pass
+   * - floorplan and SLVT
+     - utilization 64.3%, channels 8.208 um, SLVT 13.6% and 12.9%; pass
+   * - four-state reset, scan shift, unit benches
+     - pass (6,118 cycles; 10,816 shifts; 27 of 27 runs)
+   * - equivalence of the final netlists
+     - both levels equivalent
+   * - hand-off views and read-back
+     - 32 files in the manifest (``runs/handoff_manifest.txt``, written by
+       ``flow/manifest.py``); every view read back (27 passing lines); pass
+
+Short excerpts of both reports, written by ``runs/excerpt.py``, are in
+``runs/excerpts/``, and the figures of both levels in ``runs/signoff.csv``.
+
 Release 1.0 (R3)
-================
+----------------
 
 Run R3 is ``make signoff`` from a clean checkout of commit aaa9c59, with an
 empty build folder: synthesis and layout of both levels to GDS, the sign-off
@@ -102,5 +195,5 @@ flow lanes side by side. The same checks run one after another took about
 of 30 minutes is not met: the sign-off command's layout groups of the two
 levels (20 and 26 minutes) are the longest steps.
 
-Short excerpts of both reports, written by ``runs/excerpt.py``, are in
-``runs/excerpts/``, and the figures of both runs in ``runs/signoff.csv``.
+The excerpts and figures of R3 are in the history of ``runs/excerpts/`` and
+``runs/signoff.csv`` at commit e778719; R4 has replaced them.

@@ -91,6 +91,24 @@ The whole run took 68 minutes.
 Short excerpts of both reports, written by ``runs/excerpt.py``, are in
 ``runs/excerpts/``, and the figures of both levels in ``runs/signoff.csv``.
 
+The sign-off command's release bars (``make release``) ran afterwards on
+the R4 build, from a clean clone of commit cdd1339 in the project's work
+area: SIGNOFF PASS at both levels, 29 checks at the partition and 30 at the
+top, with the lock and the comparison with ``runs/signoff.csv`` (every
+figure recorded and measured) among them, in 57 minutes. The top's hold
+and setup slack and its mutants (26 of 30) came out as in R4, and the
+partition's mutant run again caught 27 of 30. Excerpts are in
+``runs/excerpts/release_teq_partition.txt`` and
+``runs/excerpts/release_zigzag_teq.txt``.
+
+The landing's checks (``make test``, run by ``.ci/run`` from a clean clone
+of commit a122c1c with an empty home folder) passed 27 of 27 steps in 1,861
+s (31 minutes), flat timing as a plain pass. The sign-off command's SDC
+groups now run beside its layout groups, and the equivalence proofs beside
+both: the top's layout groups took 998 s, and the top's SDC groups, the
+longest step, 1,457 s, of which its two mode audits ran one after the
+other for about 7 minutes each. The aim of 30 minutes is missed by one.
+
 Release 1.0 (R3)
 ----------------
 

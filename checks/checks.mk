@@ -59,11 +59,13 @@ flat-timing:
 	done; done; exit $$status
 
 # share of the period that the top takes outside each partition
-# interface, and the clock arrival at each copy, from the same runs
+# interface, and the clock arrival at each copy, from the same runs, held
+# against the partition constraint set
 PORT_BUDGET_MODES ?= func shift
 PORT_BUDGET_CORNERS ?= SS TT FF
 PORT_BUDGET_INSTANCES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 PORT_BUDGET_SDC ?= constraints/zigzag_teq.sdc
+PORT_BUDGET_SET ?= constraints/teq_partition.sdc
 
 .PHONY: port-budget port-budget-faults
 port-budget:
@@ -76,7 +78,10 @@ port-budget:
 	  if [ $$code -ne 0 ] || ! grep -q "^pass port budget $$mode $$corner$$" $$log; then \
 	    status=1; grep -q '^FAIL ' $$log || echo "FAIL port budget $$mode $$corner: exit status $$code, log $$log"; \
 	  fi; \
-	done; done; exit $$status
+	done; done; \
+	python3 checks/budget_compare.py $(FLAT_OUT) $(PORT_BUDGET_SET) > $(FLAT_OUT)/budget_set.txt; code=$$?; \
+	cat $(FLAT_OUT)/budget_set.txt; [ $$code -eq 0 ] || status=1; \
+	exit $$status
 
 port-budget-faults:
 	@FLAT_PART=$(FLAT_PART) FLAT_TOP=$(FLAT_TOP) PORT_BUDGET_FAULTS=$(FLAT_OUT)/budget_faults tests/faults/port_budget_faults.sh

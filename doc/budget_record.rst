@@ -322,7 +322,7 @@ top, in both modes at SS and FF. The least port setup slack is 67.8 ps at
 worst hold path; the whole run's worst hold is 20.2 ps at SS and 7.2 ps at
 FF.
 
-The budgets are still not all kept. ``runs/budget_compare.py`` sets the
+The budgets are still not all kept. ``checks/budget_compare.py`` sets the
 port budget measurement of R4 (``make port-budget``) against the revised
 set; its output is ``runs/excerpts/port_budget_r4.txt``, and on the R3 logs
 it gives the R3 table above. In R4 the top's tree reached the ``clk`` pins

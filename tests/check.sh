@@ -74,6 +74,22 @@ flat_timing_or_pending() {
     echo "PENDING flat timing: $(grep '^flat_timing ' signoff/pending | cut -c1-160)"
 }
 
+# The port budget check passes as pending only while signoff/pending lists
+# it, every mode and corner was measured, and the comparison with the set
+# ran to its end and found budgets unkept rather than figures missing.
+port_budget_or_pending() {
+    make -s port-budget FLAT_PART="$1" FLAT_TOP="$2" FLAT_OUT="$3" && return 0
+    grep -q '^port_budget ' signoff/pending || return 1
+    local mode corner
+    for mode in func shift; do
+        for corner in SS TT FF; do
+            grep -q "^pass port budget $mode $corner$" "$3/budget.$mode.$corner.log" || return 1
+        done
+    done
+    grep -qE '^FAIL port budget set: [0-9]+ budgets or brackets not kept$' "$3/budget_set.txt" || return 1
+    echo "PENDING port budget: $(grep '^port_budget ' signoff/pending | cut -c1-160)"
+}
+
 # flow at full size through detailed routing, both levels, and the checks
 # on its layouts
 flow_lane() {
@@ -97,7 +113,7 @@ flow_lane() {
 
     together \
         "flat_timing flat_timing_or_pending $out/layout_partition $out/layout_top $out/flat" \
-        "port_budget make -s port-budget FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
+        "port_budget port_budget_or_pending $out/layout_partition $out/layout_top $out/flat" \
         "clock_tree make -s clock-tree CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree" \
         "faults_layout make -s check-floorplan-faults" \
         "faults_scan_shift make -s scanshift-fault"

@@ -35,7 +35,6 @@ ADAPTER_EXACT_ERRORS = (0, -1)
 ADAPTER_EXACT_ROUNDS = 2
 ADAPTER_EXACT_CHOICE = 4
 ADAPTER_ERROR_LIMIT = 4
-TURNAROUND_LIMIT = 20
 READ_GROUP = 8
 READ_GAP = 60
 IGNORED_MASK = ((1 << 128) - 1) & ~(0xF | (0x3F << 8) | (0xFFFF << 16))
@@ -114,8 +113,8 @@ class Stim:
         self.beat(2, data | (self.junk() if junk else 0))
 
     def read(self, address, junk=False, check=None):
-        """check replaces the model's value: ("N", low, high) a range,
-        ("U",) the previous reply from the address, ("A", accumulator, step)
+        """check replaces the model's value: ("S", value) exactly, ("N", low,
+        high) a range, ("U",) the previous reply from the address, ("A", accumulator, step)
         the adapter tap after LMS_UPDATES reports of one sign pattern"""
         data = 2 | (address << 8)
         self.beat(2, data | (self.junk() if junk else 0))
@@ -188,6 +187,8 @@ def reply_line(address, value, check):
         return "N %02x %04x %04x" % (address, check[1], check[2])
     if check[0] == "U":
         return "U %02x" % address
+    if check[0] == "S":
+        return "S %02x %04x" % (address, check[1])
     return "A %02x %04x %d" % (address, check[1] & 0x3FFF, check[2])
 
 
@@ -684,6 +685,7 @@ def case_coefficients(out, rng):
     taps = [tap + nonzero(rng, 3, 10) for tap in fitted_taps]
     target = [fitted_target[0] + nonzero(rng, 3, 8)] + [nonzero(rng, 5, 15) for _ in range(6)]
     target[0] = max(-32, min(31, target[0]))
+    reset = link.reset_registers()
     stim = Stim(rng, channel)
     stim.comment("every tap and target register written away from its reset value and read")
     stim.comment("back; each partition's decisions change when any one of them is left at")
@@ -697,8 +699,11 @@ def case_coefficients(out, rng):
 
     stim.comment("one block of 2 codewords for every engine, then TURNAROUND_MAX")
     stim.frame(2, COEFFICIENT_BLOCKS)
-    stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
-    stim.read(STATUS["TURNAROUND_MAX"], check=("N", 1, TURNAROUND_LIMIT))
+    model = link.run(stim.events)
+    blocks = [b for b in model.blocks if b.state == "complete"]
+    assert len(blocks) == COEFFICIENT_BLOCKS and all(b.cwords == 2 for b in blocks)
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    stim.read(STATUS["TURNAROUND_MAX"], check=("S", link.UNCONTENDED_TURNAROUND))
 
     stim.comment("a frame of 4-codeword blocks, whose codewords 2 and 3 must not move the")
     stim.comment("uncontended worst turnaround")
@@ -710,11 +715,44 @@ def case_coefficients(out, rng):
     stim.idle_until(last_delivery(model) + link.SETTLE + 1)
     stim.read(STATUS["TURNAROUND_MAX"], check=("U",))
     status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS", "CFG_ERRORS"))
+
+    stim.comment("reset; every tap and target is back at its reset value, which the blocks")
+    stim.comment("of one frame with pass two off show in each partition (checked by the")
+    stim.comment("generator), and TURNAROUND_MAX is 0 after them")
+    stim.idle(40)
+    stim.reset(8)
+    stim.idle(link.IGNORED_AFTER_RESET + 4)
+    stim.write(CTRL, 0x0004)
+    stim.idle(2)
+    stim.frame(2, 8)
+    model = link.run(stim.events)
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    stim.read(STATUS["TURNAROUND_MAX"], check=("S", 0))
+
+    stim.comment("one block of 1 codeword with pass two, alone in the design, on engine 1")
+    stim.comment("of partition 0: its turnaround alone sets TURNAROUND_MAX")
+    stim.write(CTRL, 0x0001)
+    stim.write(FRAME_BLOCKS, 1)
+    stim.idle(2)
+    stim.frame(1, 1)
+    model = link.run(stim.events)
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    stim.read(STATUS["TURNAROUND_MAX"], check=("S", link.UNCONTENDED_TURNAROUND))
     stim.end(3000)
 
-    blocks = [b for b in model.blocks_all if b.state == "complete" and b.cwords == 2]
-    assert len(blocks) == COEFFICIENT_BLOCKS
-    reset = link.reset_registers()
+    after = [b for b in model.blocks if b.state == "complete"]
+    assert [b.partition for b in after] == list(range(link.PARTITIONS)) + [0]
+    assert after[-1].engine == 1 and after[-1].pass2 and all(not b.pass2 for b in after[:-1])
+    kept = partition_words(after[:-1], link.taps_of(reset), link.target_of(reset))
+    for address, value in register_writes(taps, target):
+        regs = dict(reset)
+        regs[address] = value
+        changed = partition_words(after[:-1], link.taps_of(regs), link.target_of(regs))
+        for partition in range(link.PARTITIONS):
+            if changed[partition] == kept[partition]:
+                raise Ambiguous("register %02x kept over the reset leaves partition %d unchanged"
+                                % (address, partition))
+
     written = partition_words(blocks, taps, target)
     for address, _ in register_writes(taps, target):
         regs = dict(reset)
@@ -727,7 +765,8 @@ def case_coefficients(out, rng):
 
     comments = ["coefficients: taps %s target %s sigma %.2f" % (taps, target, OPERATING_SIGMA),
                 "TURNAROUND_MAX is read after blocks of 2 and of 4 codewords, with one",
-                "block at a time in each engine, so no codeword meets contention"]
+                "block at a time in each engine, so no codeword meets contention, and",
+                "after a reset, before and after one block alone"]
     return write_case(out, "coefficients", stim, comments)
 
 
@@ -799,9 +838,9 @@ def adapter_phase(stim, rng, wanted=None, covered=None):
         stim.beat(1 if i == 0 else 0, 0)
     stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
 
-    stim.comment("LMS_UPDATES lies between one report a partition and all of them, and")
-    stim.comment("each tap has moved by the step once for every applied report")
-    reads = [(STATUS["LMS_UPDATES"], ("N", link.PARTITIONS, 2 * cwords * link.PARTITIONS))]
+    stim.comment("every engine 0 has applied its %d reports, and each tap has moved by the" % (2 * cwords))
+    stim.comment("step once for every applied report")
+    reads = [(STATUS["LMS_UPDATES"], ("S", link.reports_applied(link.run(stim.events))))]
     reads += [(TAP + k, ("A", tap * 64, steps[k])) for k, tap in enumerate(taps)]
     reads += [(TARGET + m, None) for m in range(7)]
     stim.read_groups(reads)

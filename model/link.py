@@ -14,6 +14,10 @@ DELIVERY_AFTER_END = 64
 SETTLE = 16
 TAP_WRITE_REACH = 16
 
+# worst turnaround without contention: the plan's 19 edges from the launch of
+# the last extrinsic beat, counted from the cycle in which it is on the port
+UNCONTENDED_TURNAROUND = 18
+
 WRITABLE = set(range(0x00, 0x03)) | set(range(0x10, 0x1F)) | set(range(0x20, 0x27))
 COUNTERS = {0x30: "BLK_DELIVERED", 0x31: "BLK_DROPPED", 0x32: "BLK_ABORTED", 0x33: "FRAMES",
             0x34: "SYNDROME_FAILS", 0x35: "STRAY_BEATS", 0x36: "TURNAROUND_MAX",
@@ -122,6 +126,7 @@ class Link:
         self.count = {name: 0 for name in COUNTERS.values()}
         self.changed = {name: -10 ** 9 for name in COUNTERS.values()}
         self.lms_ever = False
+        self.lms_since = None
         self.partitions = [Partition() for _ in range(PARTITIONS)]
         self.dealer = 0
         self.frame = None
@@ -149,6 +154,10 @@ class Link:
                     self.writes.append((cycle, taps_of(self.regs), target_of(self.regs)))
                 if address == 0x00 and value & 2:
                     self.lms_ever = True
+                    if self.lms_since is None:
+                        self.lms_since = cycle
+                elif address == 0x00:
+                    self.lms_since = None
             else:
                 self.bump("CFG_ERRORS", cycle)
         elif opcode == 2:
@@ -372,6 +381,23 @@ def block_beats(b):
     """decision link beats, or None when the sets the block may use differ"""
     variants = set(tuple(teq.link_beats(r.dec_words, b.cwords)) for r in block_results(b))
     return list(variants.pop()) if len(variants) == 1 else None
+
+
+def reports_applied(model):
+    """LMS_UPDATES once every block since the last reset is delivered:
+    engine 0 of each partition sends 2C reports a block in pass one, and the
+    adapter takes each within 8 cycles, long before the same engine's next
+    report 32 steps later, so none is discarded. Given only while LMS has
+    stayed enabled since before the first block."""
+    if model.lms_since is None:
+        return None
+    count = 0
+    for b in model.blocks:
+        if b.state != "complete" or b.mode != "D" or b.engine is None or b.first <= model.lms_since:
+            return None
+        if b.engine == 0:
+            count += 2 * b.cwords
+    return count & 0xFFFF
 
 
 def run(events):

@@ -528,9 +528,34 @@ def case_config(out, rng):
     stim.idle(40)
     for address in (CTRL, FRAME_BLOCKS, LMS_STEP, TAP + 6, TAP + 7, TARGET, TARGET + 2):
         stim.read(address)
-    stim.end(3000)
+
+    stim.comment("reset once every block and reply has left, then six frames back to back,")
+    stim.comment("which fill every slot of every engine; a frame of 1 codeword without pass")
+    stim.comment("two follows while the third block of each engine still waits, and those")
+    stim.comment("keep their own length and pass enable")
+    stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
+    stim.idle(100)
+    stim.reset(8)
+    stim.idle(link.IGNORED_AFTER_RESET + 4)
+    stim.taps(taps, target)
+    stim.idle(40)
+    for _ in range(link.ENGINES * link.SLOTS):
+        stim.frame(4, 8)
+    stim.write(CTRL, 0x0000)
+    stim.write(FRAME_BLOCKS, 1)
+    stim.frame(1, 1)
+    stim.end(4000)
+
+    model = link.run(stim.events)
+    queued = [b for b in model.blocks if b.cwords == 4]
+    assert len(queued) == 8 * link.ENGINES * link.SLOTS and all(b.mode == "D" for b in queued)
+    last_frame = max(b.first for b in model.blocks)
+    least_pass = 64 * 4 + 18
+    for b in queued[-8 * link.ENGINES:]:
+        first_of_engine = queued[b.number % (8 * link.ENGINES)]
+        assert first_of_engine.last + 2 * (link.SLOTS - 1) * least_pass > last_frame
     comments = ["config: pass enable, block length, taps and target changed between frames",
-                "and inside a frame; sigma %.2f" % OPERATING_SIGMA,
+                "and inside a frame, and while blocks wait in every slot; sigma %.2f" % OPERATING_SIGMA,
                 "first set taps %s target %s" % (taps, target),
                 "second set taps %s target %s" % (other_taps, other_target)]
     return write_case(out, "config", stim, comments)
@@ -719,7 +744,7 @@ def case_coefficients(out, rng):
     stim.comment("reset; every tap and target is back at its reset value, which the blocks")
     stim.comment("of one frame with pass two off show in each partition (checked by the")
     stim.comment("generator), and TURNAROUND_MAX is 0 after them")
-    stim.idle(40)
+    stim.idle(100)
     stim.reset(8)
     stim.idle(link.IGNORED_AFTER_RESET + 4)
     stim.write(CTRL, 0x0004)

@@ -538,19 +538,20 @@ def case_config(out, rng):
     stim.reset(8)
     stim.idle(link.IGNORED_AFTER_RESET + 4)
     stim.taps(taps, target)
+    stim.write(CTRL, 0x0005)
     stim.idle(40)
     for _ in range(link.ENGINES * link.SLOTS):
-        stim.frame(4, 8)
+        stim.frame(2, 8)
     stim.write(CTRL, 0x0000)
     stim.write(FRAME_BLOCKS, 1)
     stim.frame(1, 1)
     stim.end(4000)
 
     model = link.run(stim.events)
-    queued = [b for b in model.blocks if b.cwords == 4]
+    queued = [b for b in model.blocks if b.cwords == 2]
     assert len(queued) == 8 * link.ENGINES * link.SLOTS and all(b.mode == "D" for b in queued)
     last_frame = max(b.first for b in model.blocks)
-    least_pass = 64 * 4 + 18
+    least_pass = 64 * 2 + 18
     for b in queued[-8 * link.ENGINES:]:
         first_of_engine = queued[b.number % (8 * link.ENGINES)]
         assert first_of_engine.last + 2 * (link.SLOTS - 1) * least_pass > last_frame

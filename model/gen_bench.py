@@ -416,9 +416,21 @@ def case_seams(out, rng):
     stim.idle_until(last_delivery(link.run(stim.events)) + link.SETTLE + 1)
     status_reads(stim, ("BLK_DELIVERED", "BLK_DROPPED", "SYNDROME_FAILS", "BLK_FINISHED",
                         "PORT_ERRORS"))
+
+    stim.comment("a block with both passes, then frames cut after 3, 3 and 4 beats: two")
+    stim.comment("aborted blocks of 2 erased beats and one of 3 wait behind it, and each")
+    stim.comment("keeps its own length")
+    stim.write(CTRL, 0x000D)
+    stim.write(FRAME_BLOCKS, 1)
+    stim.idle(2)
+    stim.frame(4, 1)
+    for cut in (3, 3, 4):
+        stim.frame(4, 1, cut=cut)
+    stim.frame(4, 1)
     stim.end(3000)
     comments = ["seams: frames of 1, 2, 3 and 8 blocks, early frame starts, stray and",
-                "type-3 beats, configuration beats inside frames"]
+                "type-3 beats, configuration beats inside frames, aborted blocks of",
+                "two lengths behind a slow block"]
     return write_case(out, "seams", stim, comments)
 
 

@@ -89,6 +89,12 @@ the RTL must follow it.
 * Writes to 0x30 to 0x3D and to unmapped addresses count in ``CFG_ERRORS``.
   Unmapped addresses are 0x03 to 0x0F, 0x1F, 0x27 to 0x2F, 0x3E and 0x3F.
 * The adapter's accumulators start at 64 times the reset taps.
+* Every error report is applied. Engine 0 sends its reports 32 steps apart,
+  and the adapter serves the partitions round robin, one report a cycle, so a
+  report has been taken long before the same engine's next one arises. ``LMS_UPDATES`` is therefore
+  ``2C`` for each block that engine 0 of a partition has run, and it is given
+  once every block since reset has surely been delivered, where LMS was
+  enabled before the first of them.
 * A ``CTRL`` or ``FRAME_BLOCKS`` write acts at the next frame start even when
   that start is in the very next cycle.
 
@@ -139,8 +145,11 @@ over.
 A counter is given a value only when it is settled. ``BLK_DELIVERED``,
 ``BLK_DROPPED`` and ``SYNDROME_FAILS`` are given one only when no earlier
 block is ``A`` and every finished block has surely been delivered.
-``TURNAROUND_MAX``, ``DECODER_IDLE``, ``PASS2_STALLS`` and ``LMS_UPDATES``
-are never predicted, and ``SAMPLE_WAITS`` only within the range above. A block that began within 16 cycles of a tap or target
+``DECODER_IDLE`` and ``PASS2_STALLS`` are never predicted, and
+``SAMPLE_WAITS`` only within the range above. ``TURNAROUND_MAX`` is given
+only where no codeword can meet contention on its way back, as 0 before the
+first codeword since reset and 18 after it (plan, section Turnaround).
+``LMS_UPDATES`` is given only as in the reading above. A block that began within 16 cycles of a tap or target
 write, or that may still wait for its engine when the write arrives, is
 computed with every set it may use, and the generator fails unless all of
 them give the same decisions.
@@ -205,6 +214,91 @@ last 32 blocks allow 19 symbol errors, 4 more than the worst of those runs. An
 adapter that never updates puts 20 of the 32 blocks over the allowance, and
 one with the sign reversed puts all 32 over. One at half the step stays
 within it, so the case does not check the step size.
+
+Surviving mutants
+-----------------
+
+The sign-off command runs the testbench on mutants of the RTL, drawn at each
+level (partition mutants sit in ``u_part0``). The mutants of the R4 draw
+below survive every case. Those marked open change an output that the
+interface document specifies, but no case reaches them. The others change no
+specified output, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Reason
+   * - Turnaround counter of one codeword tag other than codeword 0: count
+       bit 3 stuck at 0, ``stop_here`` inverted or ``armed`` stuck at 1 (tag
+       5, partition), and the start match without ``start_valid`` (tag 1 of
+       ``u_part6``, top)
+     - ``TURNAROUND_MAX`` is the worst over every tag of every partition.
+       Codeword ``k`` of a block always follows codeword 0 of the same block
+       over the same path, and without contention both take 18 cycles, so a
+       fault that only lowers the count of codeword ``k`` leaves the worst
+       unchanged. Which codeword meets contention is left to timing. A stuck
+       ``armed`` changes nothing while every prior burst follows an
+       extrinsic burst of its tag. The coefficients case reads the worst
+       after one codeword alone (codeword 0 of engine 1 in partition 0).
+   * - Arbiter pointer reset to 1 (sample SRAM, partition) and
+       ``index == LAST`` stuck at 1, a fixed priority (priors SRAM of
+       ``u_part5``, top)
+     - Only the order of engine reads changes, which the interface leaves
+       free. Reads are prefetched, every engine's requests end with its pass,
+       so neither engine starves, and ``SAMPLE_WAITS`` and ``PASS2_STALLS``
+       depend on timing.
+   * - ``!is_start`` stuck at 1 in the distributor's ``keep_old``
+     - Equivalent. A frame start always opens block 0 of the new frame
+       (``FRAME_BLOCKS`` 0 is taken as 1), and ``keep_old`` is used only
+       where no block opens.
+   * - ``ext_valid`` ignored in a decoder lane's input valid
+     - The lane listens for the 12 cycles that follow its grant by the
+       fixed delay, which is where the partition's burst falls (``ext_gnt``
+       in cycle t, beats in t + 4 to t + 15). Beats outside the window would
+       be a fault of the partition.
+   * - Write enable of the extrinsics SRAM stuck at 1 (``u_part6``, top)
+     - The SRAM returns the old word, so the extra write stores stale data
+       in a word in the cycle in which it is read. Each extrinsic word is
+       read once by its burst and each decision word once by the readout
+       copy before the engine writes it again.
+   * - ``slot_release`` reset to 1 (engine samples, top)
+     - It is high only in the first cycle after reset, when every slot is
+       free and a release finds no busy slot.
+   * - ``!burst_start`` stuck at 1 in the extrinsics queue count
+       (``u_part3``, top)
+     - The count gains one whenever a codeword is queued in the cycle in
+       which a burst starts. Grants pair with requests, so a high count
+       changes nothing until it wraps at 32 with a codeword waiting, which
+       takes 32 such cycles in one partition between resets, beyond a short
+       case.
+   * - ``send_count == send_last`` inverted in ``send_busy`` (partition),
+       ``send_busy`` ignored in ``dcs_ready`` (top)
+     - Both let ``dcs_ready`` rise while the previous block is still being
+       sent, once the next block is in the buffer, and let the copy use
+       words already sent. The copy runs at least one word behind the send,
+       and the collector spaces its takes by the burst length plus two, so
+       the next take reaches the partition after the last beat. A 4-codeword
+       block followed by a 1-codeword block on the other engine of
+       partition 0, with no block between them on the link, showed no
+       difference.
+   * - ``delta < r1`` stuck at 0 for the survivor of state 0 (engine 0,
+       partition)
+     - Open. It keeps some ``b1`` reliabilities of pass one too high. They
+       reach the link only through a decoder result that changes a pass-two
+       decision, which the noisy case does not give. Silent samples tie every
+       metric and keep every survivor the same, so they do not reach it
+       either.
+
+The partition's count moves between runs of the same design because of one
+mutant of its draw, the lost reset of ``reading`` in the engine's prior
+reader. Its changes reach only reads that no output uses, and it is set aside
+only when the solver proves that within a CPU limit of 28 s. The proof took
+28.25 s and 20.67 s by the solver's own clock in the two runs of R4 (sign-off
+and release), where the mutant was set aside and the partition caught 27 of
+30. In two earlier runs the solver stopped at about 7 s without a result, so
+the mutant counted as a survivor and the count was 26.
 
 Bit error rate
 --------------

@@ -219,10 +219,11 @@ Surviving mutants
 -----------------
 
 The sign-off command runs the testbench on mutants of the RTL, drawn at each
-level (partition mutants sit in ``u_part0``). The mutants of the R4 draw
-below survive every case. Those marked open change an output that the
-interface document specifies, but no case reaches them. The others change no
-specified output, for the reason given.
+level. A partition mutant acts in all eight instances, a top mutant in the one
+instance named. The mutants of the R4 draw below survive every case. Those
+marked open change an output that the interface document specifies, but no
+case reaches them. The others change no specified output, for the reason
+given.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +247,8 @@ specified output, for the reason given.
        ``index == LAST`` stuck at 1, a fixed priority (priors SRAM of
        ``u_part5``, top)
      - Only the order of engine reads changes, which the interface leaves
-       free. Reads are prefetched, every engine's requests end with its pass,
-       so neither engine starves, and ``SAMPLE_WAITS`` and ``PASS2_STALLS``
-       depend on timing.
+       free. An engine that loses waits at most until the other's pass ends,
+       and ``SAMPLE_WAITS`` and ``PASS2_STALLS`` depend on timing.
    * - ``!is_start`` stuck at 1 in the distributor's ``keep_old``
      - Equivalent. A frame start always opens block 0 of the new frame
        (``FRAME_BLOCKS`` 0 is taken as 1), and ``keep_old`` is used only
@@ -283,22 +283,25 @@ specified output, for the reason given.
        block followed by a 1-codeword block on the other engine of
        partition 0, with no block between them on the link, showed no
        difference.
-   * - ``delta < r1`` stuck at 0 for the survivor of state 0 (engine 0,
-       partition)
-     - Open. It keeps some ``b1`` reliabilities of pass one too high. They
-       reach the link only through a decoder result that changes a pass-two
-       decision, which the noisy case does not give. Silent samples tie every
-       metric and keep every survivor the same, so they do not reach it
-       either.
+   * - ``delta < r1`` stuck at 0 in one entry (entry 8, bit ``b1``) of the
+       survivor of state 0 (engine 0, partition)
+     - Open. The entry keeps a ``b1`` reliability that is too high for one
+       step. The next step lowers it again wherever its two best
+       predecessors differ in that bit, and only what remains becomes an LLR
+       of pass one. That reaches the link only through a decoder result that
+       changes a pass-two decision, which no case gives. The same fault on
+       every entry of that survivor, in every engine, is caught by the noisy
+       case.
 
 The partition's count moves between runs of the same design because of one
 mutant of its draw, the lost reset of ``reading`` in the engine's prior
 reader. Its changes reach only reads that no output uses, and it is set aside
-only when the solver proves that within a CPU limit of 28 s. The proof took
-28.25 s and 20.67 s by the solver's own clock in the two runs of R4 (sign-off
-and release), where the mutant was set aside and the partition caught 27 of
-30. In two earlier runs the solver stopped at about 7 s without a result, so
-the mutant counted as a survivor and the count was 26.
+only when the solver proves that within the time that the sign-off command
+gives it. In the two runs of R4 (sign-off and release) the proof finished
+after 28.25 s and 20.67 s by the solver's own clock, the mutant was set aside
+and the partition caught 27 of 30. In two earlier runs, and in a run of the
+present cases, the solver stopped after 7 to 9 s without a result, and the
+mutant counted as a survivor (26 of 30).
 
 Bit error rate
 --------------

@@ -297,11 +297,12 @@ The partition's count moves between runs of the same design because of one
 mutant of its draw, the lost reset of ``reading`` in the engine's prior
 reader. Its changes reach only reads that no output uses, and it is set aside
 only when the solver proves that within the time that the sign-off command
-gives it. In the two runs of R4 (sign-off and release) the proof finished
-after 28.25 s and 20.67 s by the solver's own clock, the mutant was set aside
-and the partition caught 27 of 30. In two earlier runs, and in a run of the
-present cases, the solver stopped after 7 to 9 s without a result, and the
-mutant counted as a survivor (26 of 30).
+gives it. Where the proof finished (after 28.25 s and 20.67 s by the solver's
+own clock in the two runs of R4, and after 20.76 s in one run of the present
+cases) the mutant was set aside and the partition caught 27 of 30. Where the
+solver stopped after 7 to 9 s without a result (two earlier runs, and the
+other run of the present cases) the mutant counted as a survivor and the
+partition caught 26 of 30.
 
 Bit error rate
 --------------

@@ -58,34 +58,55 @@ $(HANDOFF_TOP)/zigzag_teq.%.spef: $(HANDOFF_SIGNOFF)/zigzag_teq/parasitics/%.spe
 	cp $< $@
 
 # Constraints of each level, mode and corner as plain SDC, written from
-# the final database with its extracted wires, and of each mode with the
+# the final layout with its extracted wires, and of each mode with the
 # reference pins kept. The top is timed against the partition's views of
-# the same corner.
+# the same corner. The level's own constraints are read in OpenROAD's
+# timer, as sign-off reads them, since the layout tool times a reference
+# pin differently.
 TOP_VIEWS := $(foreach name,$(LIBERTY_NAMES),$(HANDOFF_PART)/teq_partition_$(name).lib)
+
+# OpenROAD's timer takes the clock gates' GCLK arcs, which the kit makes
+# conditional on (ENA) + (!ENA * SE), as off while scan_en is held at 1, so
+# in shift mode no clock passed a gate. Its sessions read a copy of the
+# platform whose sequential libraries leave that condition out, as the
+# sign-off runs' own copies do.
+TIMER_PLATFORM := $(HANDOFF_LOGS)/platform
+$(TIMER_PLATFORM)/lib/NLDM/.done:
+	rm -rf $(TIMER_PLATFORM)
+	mkdir -p $(@D)
+	ln -s $(PLATFORM_DIR)/lef $(TIMER_PLATFORM)/lef
+	for file in $(PLATFORM_DIR)/lib/NLDM/*; do ln -s $$file $(@D)/; done
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*.lib; do \
+	  rm $(@D)/$$(basename $$file); \
+	  sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$file > $(@D)/$$(basename $$file); \
+	done
+	touch $@
+timer = THREADS=$(THREADS) PLATFORM_DIR=$(TIMER_PLATFORM) openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call handoff_sdc,level,mode,corner,sdc,prerequisites,settings)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),$(HANDOFF)/$(1)/$(1).$(2).sdc) &: $(BUILD)/$(1)/final.odb $(4) \
-  $(HANDOFF)/$(1)/$(1).$(3).spef flow/handoff_sdc.tcl $(5)
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),$(HANDOFF)/$(1)/$(1).$(2).sdc) &: $(BUILD)/$(1)/final.def $(4) \
+  $(HANDOFF)/$(1)/$(1).$(3).spef flow/handoff_sdc.tcl flow/port_slack.tcl $(TIMER_PLATFORM)/lib/NLDM/.done $(5)
 	@mkdir -p $(HANDOFF_LOGS)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) DB_IN=$(BUILD)/$(1)/final.odb SDC=$(4) SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF_IN=$(BUILD)/$(1)/final.def SDC=$(4) SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
 	  OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),REFERENCE_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc) \
 	  FIGURES=$(HANDOFF_LOGS)/$(1).$(2).$(3).slack $(6) \
-	  $$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1).$(2).$(3).log)
+	  $$(call timer,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1).$(2).$(3).log)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,teq_partition,$(mode),$(corner),$(PART_SDC),,)) \
-  $(eval $(call handoff_sdc,zigzag_teq,$(mode),$(corner),$(TOP_SDC),$(TOP_VIEWS),PARTITION_VIEWS=$(HANDOFF_PART)/teq_partition))))
+  $(eval $(call handoff_sdc,zigzag_teq,$(mode),$(corner),$(TOP_SDC),$(TOP_VIEWS) $(HANDOFF_PART)/teq_partition.lef,PARTITION_VIEWS=$(HANDOFF_PART)/teq_partition PARTITION_LEF=$(HANDOFF_PART)/teq_partition.lef))))
 
 # Read-back: each view once in the layout tool, as a chip team would read
-# it. A view fails on a warning while it is read, on a missing file and on
-# the session's own checks.
+# it, and the files with reference pins in OpenROAD's timer, whose reading
+# of them sign-off takes. A view fails on a warning while it is read, on a
+# missing file and on the session's own checks.
 HANDOFF_CHECK_FILES ?= $(HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(HANDOFF_LOGS)/check
 HANDOFF_TOP_DEF ?= $(TOP)/final.def
 
-# $(call readback,view,level,file,log,settings,inputs)
-readback = { $(5) LEVEL=$(2) VIEW=$(1) FILE=$(3) INPUTS="$(6)" $(call layout,flow/handoff_check.tcl,$(4)); code=$$?; \
+# $(call readback,view,level,file,log,settings,inputs[,runner])
+readback = { $(5) LEVEL=$(2) VIEW=$(1) FILE=$(3) INPUTS="$(6)" $(call $(or $(7),layout),flow/handoff_check.tcl,$(4)); code=$$?; \
   grep -E '^(pass|FAIL|slack) ' $(4); \
   if [ $$code -ne 0 ] && ! grep -q '^FAIL' $(4); then echo "FAIL $(2) $(1) $(notdir $(3)): exit status $$code, log $(4)"; fi; \
   warnings=$$(sed -n '/^view begin$$/,/^view end$$/p' $(4) | grep -c -E '^\[(WARNING|ERROR)'); \
@@ -96,7 +117,7 @@ readback = { $(5) LEVEL=$(2) VIEW=$(1) FILE=$(3) INPUTS="$(6)" $(call layout,flo
 CHECK_PART := $(HANDOFF_CHECK_FILES)/teq_partition
 CHECK_TOP := $(HANDOFF_CHECK_FILES)/zigzag_teq
 
-handoff-check:
+handoff-check: $(TIMER_PLATFORM)/lib/NLDM/.done
 	@mkdir -p $(HANDOFF_CHECK_LOGS); status=0; \
 	echo "checksums"; \
 	if ! (cd $(HANDOFF_CHECK_FILES) && awk '$$1 !~ /^#/ && NF >= 2 && $$1 != "sha256" { print $$1 "  " $$2 }' MANIFEST.txt | sha256sum --check --quiet --strict); then \
@@ -110,8 +131,8 @@ handoff-check:
 	    $(call readback,sdc,teq_partition,$(CHECK_PART)/teq_partition.$(mode).$(corner).sdc,$(HANDOFF_CHECK_LOGS)/sdc_teq_partition.$(mode).$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_PART)/teq_partition.v SPEF=$(CHECK_PART)/teq_partition.$(corner).spef FIGURES=$(HANDOFF_LOGS)/teq_partition.$(mode).$(corner).slack,$(CHECK_PART)/teq_partition.v $(CHECK_PART)/teq_partition.$(corner).spef $(HANDOFF_LOGS)/teq_partition.$(mode).$(corner).slack) || status=1; \
 	    $(call readback,sdc,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(mode).$(corner).sdc,$(HANDOFF_CHECK_LOGS)/sdc_zigzag_teq.$(mode).$(corner).log,CORNER=$(corner) NETLIST=$(CHECK_TOP)/zigzag_teq.v SPEF=$(CHECK_TOP)/zigzag_teq.$(corner).spef PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition FIGURES=$(HANDOFF_LOGS)/zigzag_teq.$(mode).$(corner).slack,$(CHECK_TOP)/zigzag_teq.v $(CHECK_TOP)/zigzag_teq.$(corner).spef $(CHECK_PART)/teq_partition.lef $(HANDOFF_LOGS)/zigzag_teq.$(mode).$(corner).slack) || status=1;)) \
 	$(foreach mode,$(HANDOFF_MODES), \
-	  $(call readback,sdc,teq_partition,$(CHECK_PART)/teq_partition.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_teq_partition.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_PART)/teq_partition.v SPEF=$(CHECK_PART)/teq_partition.SS.spef FIGURES=$(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack,$(CHECK_PART)/teq_partition.v $(CHECK_PART)/teq_partition.SS.spef $(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack) || status=1; \
-	  $(call readback,sdc,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_zigzag_teq.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_TOP)/zigzag_teq.v SPEF=$(CHECK_TOP)/zigzag_teq.SS.spef PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition FIGURES=$(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack,$(CHECK_TOP)/zigzag_teq.v $(CHECK_TOP)/zigzag_teq.SS.spef $(CHECK_PART)/teq_partition.lef $(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack) || status=1;) \
+	  $(call readback,sdc,teq_partition,$(CHECK_PART)/teq_partition.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_teq_partition.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_PART)/teq_partition.v SPEF=$(CHECK_PART)/teq_partition.SS.spef FIGURES=$(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack,$(CHECK_PART)/teq_partition.v $(CHECK_PART)/teq_partition.SS.spef $(HANDOFF_LOGS)/teq_partition.$(mode).SS.slack,timer) || status=1; \
+	  $(call readback,sdc,zigzag_teq,$(CHECK_TOP)/zigzag_teq.$(mode).sdc,$(HANDOFF_CHECK_LOGS)/sdc_zigzag_teq.$(mode).log,REFERENCE=1 CORNER=SS NETLIST=$(CHECK_TOP)/zigzag_teq.v SPEF=$(CHECK_TOP)/zigzag_teq.SS.spef PARTITION_LEF=$(CHECK_PART)/teq_partition.lef PARTITION_VIEWS=$(CHECK_PART)/teq_partition FIGURES=$(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack,$(CHECK_TOP)/zigzag_teq.v $(CHECK_TOP)/zigzag_teq.SS.spef $(CHECK_PART)/teq_partition.lef $(HANDOFF_LOGS)/zigzag_teq.$(mode).SS.slack,timer) || status=1;) \
 	if [ $$status -eq 0 ]; then echo "pass handoff-check"; else echo "FAIL handoff-check"; fi; \
 	exit $$status
 

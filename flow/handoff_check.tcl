@@ -210,36 +210,56 @@ switch $view {
         }
       }
     }
-    puts "pass $label: [llength [all_inputs -no_clocks]] inputs and [llength [all_outputs]] outputs constrained"
 
-    # Port slack beside that of the level's own constraints in the session
-    # that wrote the file. The plain delays lose the common-path credit of
-    # the reference register, so their slack may be lower, never higher.
-    # With the reference pins kept it must be the same.
+    # Port slack beside that of the level's own constraints, as the session
+    # that wrote the file timed them with sign-off's timer. Each port and
+    # the worst of all inputs and of all outputs must agree within 1 ps, and
+    # a port timed on one side only differs.
     set own {}
     set in [open $::env(FIGURES)]
     foreach line [split [read $in] \n] {
-      if {[llength $line] == 2} {
-        dict set own {*}$line
+      switch -- [lindex $line 0] {
+        worst {
+          dict set own worst [lindex $line 1] [lindex $line 2]
+        }
+        port {
+          dict set own port [lindex $line 1] [lindex $line 2] [lindex $line 3]
+        }
       }
     }
     close $in
-    foreach {name delay side} {input_setup max -from input_hold min -from output_setup max -to output_hold min -to} {
-      set ports [expr {$side eq "-from" ? [all_inputs -no_clocks] : [all_outputs]}]
-      set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack $side $ports]
-      if {![llength $paths] || ![dict exists $own $name]} {
+
+    source [file dirname [info script]]/port_slack.tcl
+    set differ {}
+    set compared 0
+    dict for {name ports} [port_slack] {
+      set worst ""
+      set listed [expr {[dict exists $own port $name] ? [dict get $own port $name] : {}}]
+      foreach port [lsort -unique [concat [dict keys $ports] [dict keys $listed]]] {
+        set plain [expr {[dict exists $ports $port] ? [format %.2f [dict get $ports $port]] : "none"}]
+        set before [expr {[dict exists $listed $port] ? [dict get $listed $port] : "none"}]
+        if {$plain eq "none" || $before eq "none" || abs($plain - $before) > 1.0} {
+          lappend differ "$name $port $plain against $before"
+        }
+        incr compared
+        if {$plain ne "none" && ($worst eq "" || $plain < $worst)} {
+          set worst $plain
+        }
+      }
+      if {$worst eq "" || ![dict exists $own worst $name] || ![string is double -strict [dict get $own worst $name]]} {
         fail "no $name slack to compare"
       }
-      set slack [format %.2f [get_property [lindex $paths 0] slack]]
-      set before [dict get $own $name]
-      puts "slack [file tail $::env(FILE)] $name $slack ps, own constraints $before ps"
-      if {$slack > $before + 0.05} {
-        fail "$name slack $slack ps is above the $before ps of the level's own constraints"
-      }
-      if {[info exists ::env(REFERENCE)] && $slack < $before - 0.05} {
-        fail "$name slack $slack ps is below the $before ps of the level's own constraints"
+      set before [dict get $own worst $name]
+      puts "slack [file tail $::env(FILE)] $name $worst ps, own constraints $before ps"
+      if {abs($worst - $before) > 1.0} {
+        lappend differ "worst $name $worst against $before"
       }
     }
+    if {[llength $differ]} {
+      fail "[llength $differ] port slacks differ from the level's own constraints by more than 1 ps: [join [lrange $differ 0 4] {, }]"
+    }
+    puts "pass $label: [llength [all_inputs -no_clocks]] inputs and [llength [all_outputs]] outputs constrained,\
+      $compared port slacks within 1 ps of the level's own constraints"
   }
 
   default {

@@ -1,17 +1,28 @@
+suppress_message STA 1212
 source [file dirname [info script]]/setup.tcl
-read_db $::env(DB_IN)
+read_physical
+read_def $::env(DEF_IN)
 read_spef $::env(SPEF)
 
+# the level's own constraints in this mode and at this corner, read as
+# sign-off reads them, with the tree built
 set ::env(SIGNOFF_MODE) $::env(MODE)
+set ::env(SIGNOFF_CORNER) $::env(CORNER)
 set ::clock_tree_built 1
 source $::env(SDC)
 
-# worst port slack as the level's own constraints give it
+# worst slack of each port and of all inputs and all outputs
+source [file dirname [info script]]/port_slack.tcl
 set figures [open $::env(FIGURES) w]
-foreach {name delay side} {input_setup max -from input_hold min -from output_setup max -to output_hold min -to} {
-  set ports [expr {$side eq "-from" ? [all_inputs -no_clocks] : [all_outputs]}]
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack $side $ports]
-  puts $figures "$name [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]"
+dict for {name ports} [port_slack] {
+  set worst ""
+  dict for {port slack} $ports {
+    puts $figures [format "port %s %s %.2f" $name $port $slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts $figures [format "worst %s %s" $name [expr {$worst eq "" ? "none" : [format %.2f $worst]}]]
 }
 
 # clock arrival at every macro, the SRAMs in the partition and the
@@ -30,8 +41,7 @@ close $figures
 set raw $::env(OUT).raw
 write_sdc -no_timestamp $raw
 
-# Source latency of each clock, early and late, which a delay against the
-# clock alone already counts. A latency by edge is not converted.
+# source latency of each clock, early and late
 set source_latency {}
 set in [open $raw]
 set lines [split [read $in] \n]
@@ -48,12 +58,12 @@ foreach line $lines {
 }
 
 # A reference pin is a register's clock pin inside the level, which an
-# abstract of the level does not have. Each delay is taken against the
-# clock alone and moved by the clock arrival at that pin at this corner,
-# late for input maxima and output minima and early for the others, as
-# the timer takes it. Only the common-path credit between that register
-# and the port's own register is lost, so the plain delays are never
-# looser than the level's own constraints.
+# abstract of the level does not have. The timer takes a maximum delay from
+# the late arrival at that pin and a minimum delay from the early one, at
+# either end of the path, and allows no common-path credit against the
+# port's own register. A delay against the clock alone starts from the
+# clock's source latency of the same side, so each delay is moved by the
+# pin's arrival less that latency and then times exactly as before.
 set out [open $::env(OUT) w]
 set kept {}
 set arrivals {}
@@ -70,12 +80,11 @@ foreach line $lines {
   if {![regexp $pattern $line -> command value clock fall side add pin objects]} {
     error "reference pin in a form that is not converted: $line"
   }
-  set late [expr {($command eq "set_input_delay") == ($side eq "max")}]
-  set arrival [get_property [get_pins $pin] [expr {$late ? "arrival_max_rise" : "arrival_min_rise"}]]
+  set time [expr {$side eq "max" ? "late" : "early"}]
+  set arrival [get_property [get_pins $pin] [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     error "no clock arrival at $pin"
   }
-  set time [expr {$late ? "late" : "early"}]
   dict set arrivals $clock $pin $time $arrival
   set latency [expr {[dict exists $source_latency $clock $time] ? [dict get $source_latency $clock $time] : 0.0}]
   set shift [expr {$arrival - $latency}]
@@ -100,7 +109,7 @@ puts $out [join $kept \n]
 close $out
 
 # The same constraints with their reference pins, for a timer that takes
-# them on the level's own netlist. They hold at every corner.
+# them on the level's own netlist as sign-off does.
 if {[info exists ::env(REFERENCE_OUT)]} {
   set out [open $::env(REFERENCE_OUT) w]
   puts $out "# $::env(LEVEL), mode $::env(MODE): port delays against the clock arrival at a register nearest the mean"

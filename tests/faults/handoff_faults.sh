@@ -94,6 +94,13 @@ sed '0,/get_ports {smp_valid}/s//get_ports {smp_vaild}/' "$views/zigzag_teq/zigz
 manifest "$out/sdc_port" ""
 expect sdc_port "zigzag_teq sdc zigzag_teq.func.SS.sdc"
 
+# the early source latency dropped from a plain SDC, so the clock bracket
+# falls away and the port slack moves off that of the own constraints
+file=$(prepare sdc_latency teq_partition teq_partition.func.FF.sdc)
+grep -v '^set_clock_latency -source -early ' "$views/teq_partition/teq_partition.func.FF.sdc" > "$file"
+manifest "$out/sdc_latency" ""
+expect sdc_latency "teq_partition sdc teq_partition.func.FF.sdc: .* port slacks differ"
+
 # one Liberty view missing, and left out of the manifest too
 prepare missing_liberty teq_partition teq_partition_fast.lib > /dev/null
 manifest "$out/missing_liberty" teq_partition/teq_partition_fast.lib

@@ -287,12 +287,15 @@ listed in the table.
    * - ``NAME/NAME.MODE.CORNER.sdc``
      - SS, TT, FF
      - ``NAME.v`` and its SPEF of the corner. The file must hold plain SDC
-       only, every port must have minimum and maximum delays, and the port
-       slack must not exceed that of the level's own constraints.
+       only and every port must have minimum and maximum delays. The setup
+       and hold slack of every port, and the worst of all inputs and of all
+       outputs, must lie within 1 ps of those of the level's own
+       constraints, and every figure must be present on both sides.
    * - ``NAME/NAME.MODE.sdc``
      - all
-     - ``NAME.v`` and the SS SPEF. The port slack must equal that of the
-       level's own constraints.
+     - ``NAME.v`` and the SS SPEF, in OpenROAD's timer. The port slack must
+       agree with that of the level's own constraints as for the plain
+       files.
 
 ``NAME`` is ``teq_partition`` or ``zigzag_teq`` and ``MODE`` is ``func`` or
 ``shift``. Times are in ps and capacitances in fF. ``build/handoff/MANIFEST.txt``
@@ -305,63 +308,83 @@ view of its own.
 The constraints in ``constraints/`` compute the port delays in the session
 that reads them, from the mean clock arrival at the registers (Zigzag-TEQ
 plan, section Constraints). The hand-off files hold the results as numbers.
-``NAME.MODE.sdc`` keeps the delays against the clock pin of the register
-nearest the mean at SS (``-reference_pin``). It serves at every corner, but
-only on the level's own netlist. ``NAME.MODE.CORNER.sdc`` gives the same delays
-against the clock alone, shifted by that register's clock arrival at the
-corner, late for input maxima and output minima and early for the others. It
-also serves with the partition's abstract. A plain delay cannot take the
-common-path credit between the reference register and the port's own
-register, so the outputs read less slack than with the reference pin. The
-inputs read the same. In the read-back of run R2 in functional mode, the
-worst output slack in ps was:
+Each file is written from a session that reads the level's own constraints
+in OpenROAD's timer with the mode and corner set, as the sign-off runs read
+them, on the final layout with the sign-off parasitics. ``NAME.MODE.sdc``
+keeps the delays against the clock pin of the register nearest the mean at
+SS (``-reference_pin``). It serves at every corner, but only on the level's
+own netlist, and only in a timer that takes a reference pin as sign-off's
+does. The layout tool grants the common-path credit between the reference
+register and the port's own register on outputs (64.3 ps on the
+partition's worst output hold path at SS in R4), which sign-off's timer
+does not.
+
+``NAME.MODE.CORNER.sdc`` gives the same delays against the clock alone. It
+also serves with the partition's abstract. Sign-off's timer counts a maximum
+delay from the late clock arrival at the reference pin and a minimum delay
+from the early one, and allows no common-path credit on either. Each plain
+delay is therefore moved by the reference register's arrival on its own
+side less the clock's source latency of that side, which the plain delay
+still receives. The source latencies are those of the corner, so the
+partition's bracket is 305 to 360 ps at SS, 240 to 285 ps at TT and 205 to
+240 ps at FF. The worst port slack in ps in functional mode, from the
+read-back of the R4 layouts in the layout tool, against the own
+constraints as written in the same make run:
 
 .. list-table::
    :header-rows: 1
 
    * - Level and corner
-     - Setup, reference pin
-     - Setup, plain
-     - Hold, reference pin
-     - Hold, plain
+     - Input setup, own / plain
+     - Input hold, own / plain
+     - Output setup, own / plain
+     - Output hold, own / plain
    * - partition SS
-     - 0.30
-     - -5.65
-     - 61.24
-     - 52.89
+     - 55.28 / 55.14
+     - 61.26 / 61.33
+     - 64.24 / 64.31
+     - 37.64 / 37.63
    * - partition TT
-     - 43.81
-     - 39.53
-     - 39.63
-     - 33.69
+     - 159.25 / 159.23
+     - 42.69 / 42.69
+     - 99.13 / 99.16
+     - 19.97 / 19.98
    * - partition FF
-     - 67.78
-     - 64.44
-     - 25.21
-     - 20.62
+     - 207.95 / 207.99
+     - 34.44 / 34.39
+     - 124.10 / 124.09
+     - 13.87 / 13.90
    * - top SS
-     - 99.28
-     - 71.61
-     - 107.96
-     - 73.48
+     - 119.77 / 119.74
+     - 75.75 / 75.81
+     - 115.59 / 115.36
+     - 162.91 / 163.06
    * - top TT
-     - 148.21
-     - 132.36
-     - 62.42
-     - 42.47
+     - 241.19 / 241.10
+     - 35.55 / 35.63
+     - 167.90 / 167.65
+     - 108.43 / 108.54
    * - top FF
-     - 181.75
-     - 168.57
-     - 40.57
-     - 24.08
+     - 307.33 / 307.36
+     - 11.67 / 11.78
+     - 200.48 / 200.31
+     - 75.05 / 75.11
 
-These figures are the layout tool's, on the partition alone and on the top
-with the partition's Liberty views. They are not the sign-off command's.
+The own figures equal the sign-off runs' output setup and hold slack of R4
+at every corner. The small remainder is the two timers' delay calculation.
+Shift mode agrees as closely. The read-back of the R4 layouts passed in
+all 26 sessions and on every checksum, and took 5.5 minutes at 4 threads.
+``make handoff-faults`` repeats it on copies with one pin taken out of the
+LEF, the parasitics of one net cut out of a SPEF, one port renamed in an
+SDC, the early source latency dropped from a plain SDC and one Liberty view
+missing. Each of the first four failed as it must in run R2, and the fifth
+in a run of its own on the R4 layouts (Hand-off SDC record).
 
-The read-back of run R2 passed in all 26 sessions and on every checksum. ``make handoff-faults``
-repeats it on copies with one pin taken out of the LEF, the parasitics of one
-net cut out of a SPEF, one port renamed in an SDC and one Liberty view
-missing, and each of the four fails as it must.
+OpenROAD's timer would take the clock gates' GCLK arcs, which the kit makes
+conditional on ``(ENA) + (!ENA * SE)``, as off while ``scan_en`` is held
+high, so no clock would pass a gate in shift mode. The hand-off sessions in
+OpenROAD read a copy of the kit's sequential libraries without that
+condition, as the sign-off runs do.
 
 Known limitations
 -----------------
@@ -375,10 +398,9 @@ Known limitations
   outlines are not checked.
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level
   hold the same parasitics.
-- The plain SDC files lose the common-path credit on outputs (3.3 to 34.5 ps
-  in run R2, table above). With separate early and late source latencies the
-  outputs also lose the width of that bracket. The reference-pin files keep
-  both.
+- The reference-pin files time as the own constraints only in a timer that
+  takes a reference pin as sign-off's does (Views, above). The plain files
+  do not depend on it.
 - The revised partition set's clock bracket was set from run R2, and the
   top of run R4 reaches the partitions' ``clk`` pins up to 21.5 ps after its
   late edge (Clock, above). Six of its input least delays and one setup

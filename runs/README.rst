@@ -201,6 +201,15 @@ repaired.
      -
      -
      - every instance and the top positive, both modes, SS and FF
+   * - G1 top
+     - cd572f7
+     - routed on R4's partition, sign-off grid, routing, IR, slack and electrical groups
+     - +18.9
+     - 0
+     - +7.0 (FF)
+     - 26 tracks at global route, 25 after repair, spine centre
+     - 0
+     - 42,814 cells synthesized
 
 Records
 -------
@@ -210,6 +219,6 @@ Records
 - Inner decoder extrinsic rule (model)
 - Clock trees and routing (R1)
 - Whole sign-off runs (R2)
-- Hold buffers and spine overflow (H1)
+- Hold buffers and spine overflow (H1, G1)
 - Port budget revision (B1)
 - Releases 1.0 (R3) and 1.1 (R4)

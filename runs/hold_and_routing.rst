@@ -1,5 +1,5 @@
-Hold buffers and spine overflow (H1)
-====================================
+Hold buffers and spine overflow (H1, G1)
+========================================
 
 Run R2 placed 5,476 hold buffers in the partition and 10,616 at the top,
 where they were a sixth of the placed cells, and the top's global route
@@ -197,14 +197,112 @@ that way below M8 are full at the spine's centre. The trial is not kept,
 since the specification gives the top M1 to M7 for signals and M8 and M9
 for the supply (the locked ``top_layer`` of M7).
 
+Overflow after the status counters (G1)
+---------------------------------------
+
+Run R4 ended the top's global route 214 tracks over at the first route and
+297 after repair, against 35 and 61 in H1, although no change between the
+two commits was made for routing. Both tops were built again from synthesis
+with four threads and gave the same figures as before (R4 is also the same
+at eight threads). Single changes on the R4 flow then placed the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top built
+     - First route
+     - After repair
+     - Clock buffers
+   * - H1 (commit 77dd7ba)
+     - 35 tracks
+     - 61 tracks
+     - 722
+   * - R4 (commit 782a4a4)
+     - 214 tracks
+     - 297 tracks
+     - 1,155
+   * - R4 with the status unit and top module of 77dd7ba
+     - 9 tracks
+     - 30 tracks
+     - 717
+   * - R4 with the partition views of H1
+     - 115 tracks
+     - 210 tracks
+     - 818
+
+The status counters of review row S1 make most of the difference, the re-
+closed partition's timing views the rest, and the new least input delays
+none that shows. The counters add 24 registers to the columns and 72 to the
+status unit, and only the events of partitions 4 to 7 (12 bits) must cross
+the spine's centre on their way to it. Their larger effect is on global
+placement. The cells that select each decoder lane's source among the eight
+extrinsic buses moved about 10 um west (lower quartile x = 297 um against
+307 um), so 68 extrinsic bits of columns 2 and 3 now cross x = 302 um where
+none did, and the shared ``blk_data`` registers of those columns followed
+(59 crossing nets against 34). In all, the routed guides on M2, M4 and M6
+cross x = 302 um 2,421 times in R4 against 2,290 without the counters and
+2,305 in H1, about 5% more. The clock tree grew as well, but its nets cross
+there 34 times against 28, so it does not explain the overflow.
+
+Every overflowing edge of R4 is horizontal and lies in a gcell column that
+holds a pair of M5 straps (x = 297.3, 302.7, 308.1, 313.5 and 318.9 um),
+across the full height of the spine. Of the 227 edges in the report, 161
+are one track over, 62 two and 4 three. The rails join each strap through a
+V2 to V4 stack whose M4 pad takes the M4 track at the rail, and with the VDD
+and VSS straps 0.19 um apart both rails of a gcell lose their track in the
+same column. Those columns are therefore the narrowest horizontal cuts of
+the spine, and a centre that H1 had just over capacity went further over
+with a 5% rise in the traffic across it.
+
+The fix keeps the straps, their width, pitch and vias, and sets the VSS
+strap 2.7 um from the VDD strap, halfway along the pitch, so each strap
+column loses one track per rail pair instead of two. The total M4 capacity
+reported by the router falls by 0.9%, but no column is short by two tracks.
+On the placement of R4 (its clock tree database, the grid rebuilt in place)
+the change alone took the overflow from 214 and 297 to 72 and 175, and the
+whole flow, in which global placement sees the new blockages, to 26 and 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - First route
+     - After repair
+   * - R4, paired straps
+     - 214 tracks
+     - 297 tracks
+   * - R4 placement, straps interleaved at global route only
+     - 72 tracks
+     - 175 tracks
+   * - R4, straps interleaved (G1)
+     - 26 tracks
+     - 25 tracks
+   * - H1, paired straps
+     - 35 tracks
+     - 61 tracks
+   * - H1, straps interleaved
+     - 3 tracks
+     - 10 tracks
+
+The G1 top was routed to the end on R4's partition. Detailed routing ended
+with no violation, the flow's final report gives setup +1.5 ps and hold
++7.4 ps (R4: +0.7 and +7.5 ps), and the floorplan, scan and SLVT checks
+pass. The sign-off command's grid, routing, IR, slack and electrical groups
+pass on it (setup +18.9 ps, hold +7.0 ps). Its IR group alone, without the
+workload's power, gives 0.63% on VDD and 0.55% on VSS, against 0.59% and
+0.50% for the R4 top in the same run. A whole sign-off run of G1, with the
+power group, the flat timing and the port budget, was not made. The R4
+release measured 1.53% at the top with that power, so the top should stay
+near 1.6%, under its 2.0%.
+
 Open
 ----
 
 - The sign-off command's slack, clocks, electrical and routing groups passed
   on the H1 partition (setup +19.9 ps, hold +12.8 ps). No sign-off group was
   run on the H1 top.
-- Global route still ends 35 tracks over at the first route and 61 after
-  repair, in the same place.
+- Global route still ends over the adjusted capacity at the spine's centre,
+  26 tracks at the first route and 25 after repair in G1.
 - The input ports are the largest class left (partition 8,000 ps of 10,709,
   top 8,530 of 11,243). Their ``-min 0`` delay counts from the mean arrival
   of a reference register, whose early clock path gets no reconvergence

@@ -144,10 +144,28 @@ $(PART)/teq_partition_fast.lib: $(PART)/fast.stamp
 	DB_IN=$(PART)/final.odb VIEW=liberty CORNER=FF OUT=$@ SDC=$(PART)/views.sdc SIGNOFF_MODE=func \
 	  $(call layout,flow/views.tcl,$(PART)/view_fast.log)
 
-# top layout, with the partitions as macros
+# Budget views for closing the top: each corner's view with its port arcs
+# moved to the partition set's budgets, one for early and one for late
+# analysis, against the top's functional clock.
+BUDGET_VIEW_SETTINGS := PERIOD=888 SETUP_UNCERTAINTY=27 HOLD_UNCERTAINTY=8
+define budget_view
+$$(eval $$(call stamp,$(PART)/budget_$(1).stamp,$(PART)/teq_partition_$(1).lib $(PART)/teq_partition_$(1).insertion $(PART_SDC) flow/budget_view.py,$(BUDGET_VIEW_SETTINGS)))
+$(PART)/teq_partition_budget_$(1)_min.lib $(PART)/teq_partition_budget_$(1)_max.lib &: $(PART)/budget_$(1).stamp
+	$(BUDGET_VIEW_SETTINGS) CORNER=$$(LIBERTY_CORNER_$(1)) python3 flow/budget_view.py $(PART)/teq_partition_$(1).lib $(PART)/teq_partition_$(1).insertion \
+	  $(PART_SDC) $(PART)/teq_partition_budget_$(1)_min.lib $(PART)/teq_partition_budget_$(1)_max.lib > $(PART)/budget_$(1).log
+endef
+$(foreach name,slow typical fast,$(eval $(call budget_view,$(name))))
+$(foreach name,slow typical fast,$(PART)/teq_partition_$(name).insertion): $(PART)/teq_partition_%.insertion: $(PART)/teq_partition_%.lib
+BUDGET_VIEWS := $(foreach name,slow fast,$(foreach analysis,min max,$(PART)/teq_partition_budget_$(name)_$(analysis).lib))
+
+# top layout, with the partitions as macros; the partitions' clk pins hang
+# on a tree of their own whose taps are PIN_TAP_CELL, PIN_TAP_OFFSET um
+# outside the pins
+PIN_TAP_CELL ?= BUFx10_ASAP7_75t_L
+PIN_TAP_OFFSET ?= 0
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
   PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL) PIN_TAP_OFFSET=$(PIN_TAP_OFFSET)
 TOP_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
 
 $(eval $(call stamp,$(TOP)/1_floorplan.stamp,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_COMMON),$(TOP_ENV)))
@@ -176,8 +194,9 @@ $(TOP)/6_placed.odb: $(TOP)/6_placed.stamp
 	$(TOP_ENV) DB_IN=$(TOP)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(TOP)/6_placed.log)
 
 # top clock tree on the planned trunk, routing and fill
-TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1
-TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib flow/reports.tcl $(LAYOUT_HOOKS)
+TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1 \
+  PARTITION_BUDGET_VIEWS=$(PART)/teq_partition_budget
+TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib $(BUDGET_VIEWS) flow/reports.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call stamp,$(TOP)/7_cts.stamp,$(TOP)/6_placed.odb flow/clock_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp

@@ -131,7 +131,7 @@ proc port_registers {part} {
   set found {}
   foreach iterm [$part getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {clk rst_n scan_en} || [$iterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {clk scan_en} || [$iterm getSigType] ne "SIGNAL"} {
       continue
     }
     foreach inst [registers_on $net 3] {
@@ -226,9 +226,12 @@ proc legal_place {inst x y} {
   }
   error "no row for [$inst getName] at $x $y"
 }
-proc clock_buffer {name driver x y} {
+proc clock_buffer {name driver x y {cell ""}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::clock_cell $name]
+  if {$cell eq ""} {
+    set cell $::clock_cell
+  }
+  set inst [odb::dbInst_create $block $cell $name]
   [$inst findITerm A] connect $driver
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
@@ -256,6 +259,23 @@ set taps {}
 for {set column 0} {$column < 4} {incr column} {
   set branch [expr {$column < 2 ? $left : $right}]
   lappend taps [clock_buffer clock_tap_$column $branch [lindex $tap_x $column] $spine_middle]
+}
+
+# The partitions' clk pins get a tree of their own from the middle buffer,
+# two levels like the taps', so that all eight arrive together within the
+# partition set's latency bracket. It stays unconnected until the tree is
+# built, so that the tree builder neither buffers nor balances it.
+set pins_root [odb::dbNet_create $block clock_pins_clk]
+$pins_root setSigType CLOCK
+set pin_cell [$db findMaster $::env(PIN_TAP_CELL)]
+set pin_left [clock_buffer clock_pins_branch_0 $pins_root [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] $spine_middle]
+set pin_right [clock_buffer clock_pins_branch_1 $pins_root [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] $spine_middle]
+# Each tap stands PIN_TAP_OFFSET um outside its column, away from its
+# branch, so that the wire to the pins adds the same delay at every corner.
+set offset $::env(PIN_TAP_OFFSET)
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {[lindex $tap_x $column] + ($column % 2 ? $offset : -$offset)}]
+  clock_buffer clock_pins_tap_$column [expr {$column < 2 ? $pin_left : $pin_right}] $x $spine_middle $pin_cell
 }
 
 # Each tap takes its column's partitions and spine registers; other sinks

@@ -22,7 +22,11 @@ foreach view_corner $corners {
   }
   read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty {*}$scene $platform/lib/NLDM/fakeram_256x64.lib
-  if {[info exists ::env(PARTITION_VIEWS)]} {
+  if {[info exists ::env(PARTITION_BUDGET_VIEWS)]} {
+    set view $::env(PARTITION_BUDGET_VIEWS)_[dict get $names $view_corner]
+    read_liberty {*}$scene -min ${view}_min.lib
+    read_liberty {*}$scene -max ${view}_max.lib
+  } elseif {[info exists ::env(PARTITION_VIEWS)]} {
     read_liberty {*}$scene $::env(PARTITION_VIEWS)_[dict get $names $view_corner].lib
   }
 }

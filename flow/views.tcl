@@ -112,3 +112,30 @@ read_sdc $::env(SDC)
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_for_timing $platform/rcx_patterns.rules
 write_timing_model -library_name teq_partition_[string tolower $corner] $::env(OUT)
+
+# mean clock arrival at the registers behind the clk pin's first loads, as
+# the port budget check measures it at the top, for the budget views
+set_propagated_clock [all_clocks]
+set sums {0.0 0.0}
+set registers 0
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if {[get_property [get_property $pin instance] is_memory]} {
+    continue
+  }
+  set sums [list [expr {[lindex $sums 0] + [get_property $pin arrival_min_rise]}] \
+    [expr {[lindex $sums 1] + [get_property $pin arrival_max_rise]}]]
+  incr registers
+}
+set first_early 1e30
+set first_late -1e30
+foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  set first_early [expr {min($first_early, [get_property $load arrival_min_rise])}]
+  set first_late [expr {max($first_late, [get_property $load arrival_max_rise])}]
+}
+if {$registers == 0 || $first_late < 0} {
+  error "no clocked register or no load on clk"
+}
+set insertion [open [file rootname $::env(OUT)].insertion w]
+puts $insertion [format "early %.1f late %.1f" [expr {[lindex $sums 0] / $registers - $first_early}] \
+  [expr {[lindex $sums 1] / $registers - $first_late}]]
+close $insertion

@@ -74,7 +74,7 @@ port-budget:
 	  log=$(FLAT_OUT)/budget.$$mode.$$corner.log; \
 	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=$(PORT_BUDGET_SDC) \
 	    INSTANCES="$(PORT_BUDGET_INSTANCES)" $(call layout,checks/port_budget.tcl,$$log); code=$$?; \
-	  grep -E '^(clock|share|untimed|pass|FAIL) ' $$log; \
+	  grep -E '^(clock|tap|share|untimed|pass|FAIL) ' $$log; \
 	  if [ $$code -ne 0 ] || ! grep -q "^pass port budget $$mode $$corner$$" $$log; then \
 	    status=1; grep -q '^FAIL ' $$log || echo "FAIL port budget $$mode $$corner: exit status $$code, log $$log"; \
 	  fi; \

@@ -130,6 +130,13 @@ foreach instance $instances {
     $mode $corner $instance $clock_early $clock_late $registers $mean_early $mean_late]
 }
 
+# arrival at the output of each column tap and partition pin tap
+foreach name [lsort [lmap tap [get_cells -quiet {clock_tap_* clock_pins_tap_*}] { get_full_name $tap }]] {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  puts [format "tap %s %s %s early %.1f late %.1f" $mode $corner $name \
+    [get_property $output arrival_min_rise] [get_property $output arrival_max_rise]]
+}
+
 # Each port is read at the leaf pin next to it inside the copy: the port
 # buffer's input for an input and its output for an output. The short wire
 # between buffer and port is counted outside, which errs on the safe side.

@@ -210,10 +210,12 @@ $(BUILD)/teq_partition.png: $(PART)/picture.stamp
 	DEF=$(PART)/6_placed.def LEFS="$(PLATFORM_LEFS)" OUT=$@ HIDDEN_LAYERS="$(PLACED_HIDDEN)" PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(PART)/picture.log 2>&1
 
-$(eval $(call stamp,$(TOP)/picture.stamp,$(TOP)/6_placed.def $(PART)/teq_partition.lef flow/picture.tcl,picture))
+# The placed top is drawn by KLayout instead, with the spine's cells coloured
+# by unit, because OpenROAD colours instances only in an open window.
+$(eval $(call stamp,$(TOP)/picture.stamp,$(TOP)/6_placed.def $(PART)/teq_partition.lef flow/picture_units.py,picture))
 $(BUILD)/zigzag_teq.png: $(TOP)/picture.stamp
-	DEF=$(TOP)/6_placed.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ HIDDEN_LAYERS="$(PLACED_HIDDEN)" PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+	DEF=$(TOP)/6_placed.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ PICTURE_WIDTH=1600 \
+	  $(PYTHON_EXE) flow/picture_units.py > $(TOP)/picture.log 2>&1
 
 $(eval $(call stamp,$(PART)/routed_picture.stamp,$(PART)/final.def flow/picture.tcl,routed picture))
 $(BUILD)/teq_partition_routed.png: $(PART)/routed_picture.stamp

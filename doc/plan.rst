@@ -1,13 +1,15 @@
 Zigzag-TEQ plan
 ===============
 
-Zigzag-TEQ is the receive DSP of one half lane of an 8-lane, 28.333 GBd PAM4
-extended-reach optical module. It takes baud-rate samples from the front end,
-shortens the channel with an adaptive 15-tap prefilter, detects symbols with
-reduced-state soft trellis engines, runs one turbo iteration through a
-soft-in soft-out decoder of the extended Hamming(128,120) inner code, and
-sends hard PAM4 decisions to the outer RS decoder. Each lane holds two
-subsystems on interleaved runs of its samples, sixteen per chip.
+Zigzag-TEQ is the receive DSP of a quarter of one lane of an 8-lane,
+28.333 GBd PAM4 extended-reach optical module. It takes baud-rate samples from
+the front end, shortens the channel with an adaptive 15-tap prefilter, detects
+symbols with reduced-state soft trellis engines, runs one turbo iteration
+through a soft-in soft-out decoder of the extended Hamming(128,120) inner
+code, and sends hard PAM4 decisions to the outer RS decoder. Each lane holds
+four subsystems on interleaved runs of its samples, 32 per chip. With the
+planned four engines a partition, two subsystems would have served a lane
+(section Sizing).
 
 The design is built on ASAP7 for 1.125 GHz (888 ps) at the SS corner (0.63 V,
 100 C). The top level ``zigzag_teq`` holds the distributor, configuration and
@@ -16,7 +18,8 @@ status, inner decoder, LMS adapter, collector and spine, and eight copies
 partition holds ``ENGINES`` trellis engines (4 planned, 2 to 4 accepted), its
 prefilter lanes, its stores and three SRAMs. The planned size is about 38,000
 cells a partition and 25,000 in the top's own logic, 329,000 in all, with 24
-SRAM macros.
+SRAM macros. Release 1.1 (run R4) synthesizes to 40,305 cells a partition and
+42,814 in the top's own logic.
 
 Ports, frames, registers and the outcome of requests that meet are in the
 Zigzag-TEQ interface document.
@@ -35,6 +38,7 @@ equal its decision delay of 9.
 Quantity                       Derivation                    Value
 ============================== ============================= =================
 engines                        8 partitions x ``ENGINES``    32
+                               (4 planned)
 engine rate                    one symbol a cycle a pass     32 symbols a cycle
 trellis steps a pass           positions 7 to 280            274
 cycles a block and engine      2 passes x 288                576
@@ -108,12 +112,13 @@ keeps its polarity behind the library's inverting flip-flops.
 ``ENGINES``  Partition cells at first     Capacity of the subsystem
              synthesis
 ============ ============================ =====================================
-4            82,284                       14.2 net symbols a cycle
-3            63,551                       10.7
-2            about 45,000                 7.1
+4            82,284 (run S1)              14.2 net symbols a cycle
+3            63,551 (run S1)              10.7
+2            40,553 (run P1)              7.1
 ============ ============================ =====================================
 
-``ENGINES`` is 2, the setting nearest 38,000. The chip then places four
+``ENGINES`` is 2, the setting nearest 38,000, and release 1.1 (run R4)
+synthesizes to 40,305 cells a partition. The chip then places four
 subsystems on each lane instead of two, each taking a quarter of the lane's
 samples, so a subsystem must sustain 28.333 GBd / 4 / 1.125 GHz = 6.3 net
 symbols a cycle, and the workload feed becomes 7.0 samples a cycle (valid in
@@ -252,8 +257,8 @@ codeword, a Chase decode with the two least reliable bits.
 The fixed extrinsic of step 6 follows the usual Chase-Pyndiah rule. With
 ``rho_i = 16`` and the input subtracted, a confident bit (``l_i`` of 31) got
 a prior of the opposite sign, and pass two then had about twice the bit error
-rate of pass one. With the rule above pass two halves it (model, 17.2 dB, 200
-blocks: 3.7e-3 after pass one, 1.7e-3 after pass two).
+rate of pass one. With the rule above pass two halves it (reference model,
+17.2 dB, 2,000 blocks: 3.7e-3 after pass one, 1.6e-3 after pass two).
 
 A lane receives a codeword as 12 beats, decodes it in the two cycles after the
 last beat, and sends 12 prior beats.
@@ -355,7 +360,7 @@ Turnaround runs from the cycle of the last extrinsic beat on the partition's
 requirement is at most 20 cycles without contention. The table counts 19
 edges from the edge that launches the last beat, which is 18 cycles when
 counted, as the interface document does, from the cycle in which that beat
-is on the partition's port. The design measures 18.
+is on the partition's port. Run R4 measured 18 on the bench workload.
 
 ====== ========================================================================
 Edge   Event
@@ -503,15 +508,16 @@ spine's centre, and a 40 um spine left 5 to 7% of the die over routing
 capacity there. The floorplan therefore keeps 40 um as the least spine height
 and grows it until the top's cells fill a quarter of the spine.
 
-========================== ==================== ==================
-Figure                     Planned              First placement
-========================== ==================== ==================
-partition outline          about 153 x 96 um    156.8 x 98.3 um
-partition utilization      63%                  63.9%
-spine height               about 40 um          47.5 um
-channels                   about 8 um           8.2 um
-top die                    about 636 x 232 um   651.9 x 244.1 um
-========================== ==================== ==================
+===================== ================== ================ ================
+Figure                Planned            First placement  Release 1.1
+                                         (run P1)         (run R4)
+===================== ================== ================ ================
+partition outline     about 153 x 96 um  156.8 x 98.3 um  156.8 x 98.3 um
+partition utilization 63%                63.9%            64.3%
+spine height          about 40 um        47.5 um          48.6 um
+channels              about 8 um         8.2 um           8.2 um
+top die               about 636 x 232 um 651.9 x 244.1 um 651.9 x 245.2 um
+===================== ================== ================ ================
 
 
 Constraints
@@ -571,9 +577,10 @@ capturing register. With these definitions a partition path timed against
 a budget equal to the share has the slack that flat timing gives it. Every
 rise and fall arrival counts. A pin held constant by case analysis
 (``scan_en`` in both modes) and an input that nothing reads inside
-(``cfg_data[15:8]``) give no figure,. The measurement fails when an interface has no figure for another
-reason. The register that the constraints take as reference pin lies within
-0.4 ps of the mean, at SS and at FF, in the R2 partition.
+(``cfg_data[15:8]``) give no figure. The measurement fails when an
+interface has no figure for another reason. The register that the
+constraints take as reference pin lies within 0.4 ps of the mean, at SS and
+at FF, in the R2 partition.
 
 Margins
 ~~~~~~~

@@ -66,8 +66,8 @@ expect no_slow '^FAIL port budget func SS: no file .*/SS\.spef' \
     FLAT_PART="$out/no_slow"
 
 # a set whose least delay on lms_ack no copy keeps
-sed 's/^set least(lms,in) 36$/set least(lms,in) 99/' constraints/teq_partition.sdc > "$out/tight_set.sdc"
-expect tight_set '^lms input .* 99\.0 +short' PORT_BUDGET_SET="$out/tight_set.sdc"
+sed 's/^set least(lms,in) 36$/set least(lms,in) 999/' constraints/teq_partition.sdc > "$out/tight_set.sdc"
+expect tight_set '^lms input .* 999\.0 +short' PORT_BUDGET_SET="$out/tight_set.sdc"
 
 echo
 echo "$passed passed, $failed failed"

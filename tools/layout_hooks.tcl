@@ -9,8 +9,8 @@ proc even_clock_tree {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
 
-proc repair_routed {hold_margin rules} {
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc repair_routed {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
 
 proc check_routes {reports} {

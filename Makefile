@@ -194,7 +194,7 @@ $(TOP)/6_placed.odb: $(TOP)/6_placed.stamp
 	$(TOP_ENV) DB_IN=$(TOP)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(TOP)/6_placed.log)
 
 # top clock tree on the planned trunk, routing and fill
-TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1 \
+TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 SETUP_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1 \
   PARTITION_BUDGET_VIEWS=$(PART)/teq_partition_budget
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib $(BUDGET_VIEWS) flow/reports.tcl $(LAYOUT_HOOKS)
 

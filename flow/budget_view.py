@@ -28,12 +28,12 @@ The check counts an output's least delay from the late arrival at the
 registers, while the top launches from the early arrival at the clk pin.
 The two differ at least by the pin spread, the derates' 10% of the pin's
 latency, which the set's bracket puts at no less than a tenth of its early
-edge over 0.95. The top's period and uncertainties and the view's corner
-come from the environment (PERIOD, SETUP_UNCERTAINTY, HOLD_UNCERTAINTY,
-CORNER). Scan outputs launch on the falling
-edge through a lockup latch, while their least delay counts from the rising
-edge, so their bound in the early view is half a period earlier, below
-zero.
+edge over 0.95. Scan outputs launch on the falling edge through a lockup
+latch and keep the view's own arcs: the last partition's scan outputs
+leave the chip, whose own output constraints count from the spine's
+registers, and a bound there lengthened them past the chip's output delay.
+The top's period and uncertainties and the view's corner come from the
+environment (PERIOD, SETUP_UNCERTAINTY, HOLD_UNCERTAINTY, CORNER).
 """
 import os
 import re
@@ -95,8 +95,7 @@ def main():
             bounds[(name, "input", "hold_rising", "min")] = (early + entry["least"] - hold_uncertainty, 1)
             bounds[(name, "input", "setup_rising", "max")] = (period - late - share - setup_uncertainty, 1)
         elif name == "scan_out":
-            bounds[(name, "output", "falling_edge", "min")] = \
-                (late + hold_uncertainty - entry["least"] + spread - period / 2, -1)
+            continue
         else:
             bounds[(name, "output", "rising_edge", "min")] = \
                 (late + hold_uncertainty - entry["least"] + spread, -1)

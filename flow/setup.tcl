@@ -39,7 +39,7 @@ proc build_clock_tree {max_skew max_slew} {
 }
 proc layout_settings {} {}
 proc even_clock_tree {max_skew} {}
-proc repair_routed {hold_margin rules} {}
+proc repair_routed {setup_margin hold_margin rules} {}
 proc check_routes {reports} {}
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules

@@ -381,3 +381,177 @@ whole tree alone would bring them inside it. Keeping the set needs the
 top's tree to reach the pins earlier and closer together: a top-level
 change that was not made here. The miss is listed in ``signoff/pending``
 (``port_budget``), and the set is not revised a second time.
+
+Run R5: the top closed against the set
+--------------------------------------
+
+R4 showed two causes. The top's repair closed each partition port against
+the partition's own timing view, which asks far less than the set's
+budgets, so nothing held a least delay or share to its budget. And the
+tree builder placed the ``clk`` pins where it balanced them against the
+spine, with buffers of its own in front of some of them. Release 1.2 (run
+R5, ``make signoff`` from a clean checkout of commit 1c33538) closes the
+top against the set:
+
+- every repair of the top after the tree reads budget views of the
+  partition: each corner's view with its port arcs moved to the set's
+  shares and least delays, counted from the partition's mean register
+  insertion behind its ``clk`` pin (SS 159.6 ps early and 192.5 ps late,
+  TT 118.9 and 141.8 ps, FF 96.0 and 113.4 ps), an early view for hold and
+  a late one for setup;
+- the eight ``clk`` pins hang on a tree of their own from the H-tree's
+  middle buffer, which the tree builder never sees, one tap a column;
+- clock gates far from their registers are moved to them before the tree
+  is built, and hold is repaired on global routes.
+
+The partition and the set are unchanged. The trials that led there are in
+``runs/clock_pins.rst``. The port budget check (``make port-budget``), which
+now holds the measurement against the set and fails where a budget or the
+bracket is not kept, gives on R5 (``runs/excerpts/port_budget_check_r5.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Revised set
+     - R4
+     - R5
+   * - ``rst_n`` in, least delay
+     - 37 ps
+     - 33.9 ps
+     - 63.6 ps (``u_part3``, FF)
+   * - ``blk_`` in, least delay
+     - 37 ps
+     - 33.7 ps
+     - 56.4 ps (``u_part3``, FF)
+   * - ``ext_gnt`` in, least delay
+     - 38 ps
+     - 32.7 ps
+     - 61.6 ps (``u_part1``, FF)
+   * - ``pri_`` in, least delay
+     - 26 ps
+     - 25.5 ps
+     - 49.0 ps (``u_part2``, FF)
+   * - ``dcs_take`` in, least delay
+     - 33 ps
+     - 27.5 ps
+     - 58.0 ps (``u_part0``, FF)
+   * - ``scan_in`` in, least delay
+     - 38 ps
+     - 18.1 ps
+     - 57.4 ps (``u_part5``, FF)
+   * - ``sts_`` out, setup share
+     - 47%
+     - 47.2%
+     - 33.8% (``u_part1``, SS)
+   * - ``scan_out`` out, least delay
+     - -7 ps
+     - 15.3 ps
+     - -29.2 ps (``u_part2``, SS)
+   * - ``clk`` arrival, SS
+     - 305 to 360 ps
+     - 320.4 to 381.5 ps
+     - 317.1 to 365.8 ps
+   * - ``clk`` arrival, TT
+     - 240 to 285 ps
+     - 254.4 to 300.4 ps
+     - 247.9 to 287.2 ps
+   * - ``clk`` arrival, FF
+     - 205 to 240 ps
+     - 217.4 to 253.9 ps
+     - 208.8 to 242.3 ps
+
+Every other share and least delay is kept, at every instance, in both
+modes and at all three corners; the six least delays that were short in
+R4 now keep 23 to 39 ps more.
+Four items are not kept:
+
+- ``scan_out`` least delay, -29.2 ps against -7 ps at ``u_part2``: the
+  lower row hands its chain to a spine register right beside its pin. The
+  budget views leave the scan outputs to the view's own arcs, because a
+  bound there made hold repair lengthen the last partition's chip scan
+  outputs 27 ps past the chip's output delay in flat timing (a first build
+  of this release, ``runs/clock_pins.rst``). The lockup latch launches half
+  a period earlier than the spine register captures, so this path's real
+  hold slack is large; the budget counts it as though both were the same
+  edge.
+- the ``clk`` bracket at all three corners: the pins' late edges come 5.8
+  ps (SS), 2.2 ps (TT) and 2.3 ps (FF) past the bracket, and every early
+  edge is kept. The pins' late edges lie within 5.2 ps of each other at SS
+  and 4.7 ps at FF, against 17.1 ps and 6.7 ps in R4.
+
+The bracket leaves little room. The derates alone spread one pin's early
+and late arrival by 29 ps of the bracket's 35 ps at FF and by 43 to 44 ps of
+55 ps at SS, so the eight pins must agree within about 7 ps at FF and sit
+at one level at every corner. The tree's arrivals grow 1.52 times from FF to
+SS against the bracket's 1.49, so a delay that moves the pins at one corner
+overshoots at another unless it is all wire, and a wire added across the
+spine's centre came out 8 to 12 ps different between columns
+(``runs/clock_pins.rst``, trials C2 to C5). The layout tool's own
+extraction, with which the trials were measured, put the pins of this
+layout 10 to 12 ps earlier than the sign-off command's (C8 against R5),
+and the level was set from it. The misses stay listed in
+``signoff/pending`` (``port_budget``), and the set is not revised a second
+time.
+
+Flat timing of the R5 top with the R5 partition in all eight places, in
+slack in picoseconds (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 175.9 / 107.6
+     - 273.1 / 54.2
+     - 4761.4 / 107.6
+     - 4829.1 / 54.2
+   * - ``u_part1``
+     - 137.2 / 111.0
+     - 231.0 / 60.1
+     - 4693.2 / 111.0
+     - 4787.0 / 60.1
+   * - ``u_part2``
+     - 163.9 / 114.4
+     - 286.3 / 58.9
+     - 4788.4 / 114.4
+     - 4842.3 / 58.9
+   * - ``u_part3``
+     - 79.3 / 112.8
+     - 191.2 / 59.1
+     - 4635.3 / 112.8
+     - 4747.2 / 59.1
+   * - ``u_part4``
+     - 181.5 / 177.0
+     - 278.8 / 97.4
+     - 4768.4 / 177.0
+     - 4834.8 / 97.4
+   * - ``u_part5``
+     - 140.7 / 195.7
+     - 236.6 / 93.4
+     - 4696.7 / 195.7
+     - 4792.6 / 93.5
+   * - ``u_part6``
+     - 165.6 / 149.8
+     - 283.3 / 81.2
+     - 4776.1 / 149.8
+     - 4839.3 / 81.2
+   * - ``u_part7``
+     - 86.6 / 157.0
+     - 179.2 / 86.5
+     - 3731.4 / 157.0
+     - 3824.0 / 86.5
+   * - whole run
+     - 11.5 / 23.2
+     - 179.2 / 5.4
+     - 461.2 / 23.2
+     - 629.8 / 5.4
+
+Every figure is positive. The least port setup slack is 79.3 ps at
+``u_part3`` (functional, SS) and the least port hold slack 54.2 ps at
+``u_part0`` (FF); the whole run's worst paths lie inside the top (+11.5
+ps setup at SS, +5.4 ps hold at FF).

@@ -7,7 +7,8 @@ the faults they could show. The table keeps each fault, its fix and the test
 or run that covers it. Rows R1 to R9 come from the review of the first plan,
 rows C1 to C5 from a second reading of the same plan, rows N1 to N15 from
 the review of the revised plan, row S1 from a review of the design after
-RTL freeze, and row S2 from a review of the interface as changed for S1.
+RTL freeze, row S2 from a review of the interface as changed for S1, and
+rows T1 to T7 from a review of release 1.1 (run R4).
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -177,3 +178,38 @@ partition's outline, RTL, layout and views stay as they were.
      - minor
      - The bound names the decision link, the start rule names the first block that the partition receives whole, and both bounds hold until the count can first have wrapped.
      - Status and reset runs, which check the bound at the decision link's first beat.
+   * - T1
+     - Partition set not kept. The re-closed top of R4 reached the ``clk`` pins at 320.4 to 381.5 ps at SS against the bracket's 305 to 360 ps, six input least delays fell up to 19.9 ps under their budgets and the ``sts_`` share was 47.2% against 47%, and no check failed on it.
+     - serious
+     - The port budget check holds every share, least delay and bracket against the set. The top is closed against budget views of the partition, and the ``clk`` pins hang on a tree of their own (Budget record, section Run R5).
+     - Port budget check on R4 (fails on ten items) and on R5; fault case with a set that no copy keeps.
+   * - T2
+     - Spine overflow. R4's global route ended 214 tracks over at the first route and 297 after repair, six times run H1's.
+     - moderate
+     - The status counters of S1 moved the placement across the spine's centre, where the columns of paired M5 straps had lost an M4 track at both rails. The VDD and VSS straps now stand 2.7 um apart.
+     - Run G1 (26 and 25 tracks on R4's flow) and R5.
+   * - T3
+     - Mutants on their bars. The top caught 26 of 30 and 14 of 20, and the partition's count moved between runs of one design.
+     - moderate
+     - Bench cases for the turnaround maximum, the tap reset, queued slot lengths, exact adapter updates and aborted runs behind a slow block. Survivors that no specified output shows are argued in the model document, which also gives the cause of the moving count (a proof that ends inside or outside the sign-off command's time).
+     - Sign-off mutants of both levels in R5.
+   * - T4
+     - Stale plan. The clock section gave 250 ps at each pin and 180 ps inside the partition against 320 to 381 ps measured, and the port shares paragraph ended in ",.".
+     - minor
+     - Clock section and figures brought to R5, with the run named at each figure.
+     - Reading against the R5 record.
+   * - T5
+     - Placed picture. The spine was drawn as one block, so the units' places along it could not be seen.
+     - minor
+     - The placed top is drawn with each spine unit's cells in a colour of its own.
+     - ``make pictures`` on R5.
+   * - T6
+     - Plain hand-off SDC. Read back on the routed partition it gave output hold -27.4 ps at FF against +27.6 ps under the own set, and the read-back passed.
+     - serious
+     - The writer reads the own set at each corner in the sign-off command's timer and shifts each port delay on its own side; the read-back compares every port's slack with the own set's and fails beyond 1 ps.
+     - ``make handoff-check`` on R5; fault case without the early source latency.
+   * - T7
+     - Antenna unstated. Both sign-off reports print antenna as not applicable, and the README did not say why.
+     - minor
+     - The README states that the kit has no antenna rules.
+     - README, section Release 1.2.

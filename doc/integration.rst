@@ -8,7 +8,7 @@ on the left edge and the decision link leaves on the right edge, both at the
 spine's height, and ``clk`` enters at the lower-left corner beside the front
 end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
-to R4 are described in the run table (Runs).
+to R5 are described in the run table (Runs).
 
 Placement
 ---------
@@ -61,9 +61,14 @@ outline.
      - MX
      - upper
 
-The spine runs from y = 98.28 um to y = 146.88 um. It holds the distributor
-and configuration unit at its left end, the inner decoder and the adapter at
-its centre and the collector at its right end.
+The spine runs from y = 98.28 um to y = 146.88 um. Each partition's port
+registers are held in a strip beside its pins, and the placer places the
+rest. In run R5 the distributor sits at its left end, the inner
+decoder at the centre with the adapter and the status and configuration unit
+to its right, the collector in two groups either side of them (at about x =
+140 to 190 um and 475 to 515 um), and each column's port registers along the
+spine's edges next to their partitions. The right end of the spine holds
+little logic (``doc/images/zigzag_teq_placed.png``).
 
 Pins and channels
 -----------------
@@ -109,14 +114,14 @@ in each rail is shared out as below. A sparser bump array raises the top's
 share.
 
 =========== ====== ============================
-Level       Limit  R4, VDD / VSS
+Level       Limit  R5, VDD / VSS
 =========== ====== ============================
 partition   1%     0.38% / 0.39%
 top         2%     1.48% / 1.53%
-sum         3%     1.87% / 1.92%
+sum         3%     1.86% / 1.92%
 =========== ====== ============================
 
-The figures are those of the sign-off runs of R4 and of the project's IR sum
+The figures are those of the sign-off runs of R5 and of the project's IR sum
 check on them.
 
 Clock
@@ -124,24 +129,33 @@ Clock
 
 ``clk`` enters on M7 at the lower-left corner and climbs over ``u_part0`` to
 the spine. A fixed trunk of BUFx12f buffers runs along the spine to its
-centre, and an H-tree of two levels spreads it to four column taps, one at
-the x of each column's partition ``clk`` pin. Each tap feeds the ``clk`` pins
-of its two partitions and the spine registers of its column. The clock tree
-below the taps is built by the router's tree builder. The chip's tree must
-deliver ``clk`` to the subsystem's pin balanced with the front end and the
-outer FEC, because the link budgets count from the mean clock arrival at the
-port registers.
+centre, and an H-tree of two levels spreads it to four column taps. Each
+tap feeds the spine registers of its column, below it the router's tree
+builder, which balances them to the partitions' registers. The partitions'
+``clk`` pins hang on a tree of their own from the H-tree's middle buffer:
+two fixed branch buffers and one fixed tap at each column, at the x of the
+column's ``clk`` pins, each driving the pins of its two partitions. The
+chip's tree must deliver ``clk`` to the subsystem's pin balanced with the
+front end and the outer FEC, because the link budgets count from the mean
+clock arrival at the port registers.
+
+The partition's own tree adds, from its ``clk`` pin to the mean arrival at
+its registers, 159.6 ps early and 192.5 ps late at SS, 118.9 and 141.8 ps
+at TT and 96.0 and 113.4 ps at FF, with the derates (run R5, from the
+partition's views). The top is closed against the partition set with
+these figures (Budget record, section Run R5).
 
 Insertion through both levels, from the top's ``clk`` pin to the latest flop
-or SRAM clock pin in any partition, was 568.1 ps and skew 71.0 ps at SS, both
-nominal (run R4, clock tree check). The limits are 650 ps and 120 ps.
+or SRAM clock pin in any partition, was 600.6 ps and skew 102.9 ps at SS,
+both nominal (run R5, clock tree check). The limits are 650 ps and 120 ps.
 
 The partition constraint set assumes a source latency at the partition's
 ``clk`` pin, which stands for the top's tree. The table compares that
 assumption with the clock arrival that each instance measured in the top's
 final layout. Arrivals are the early and late values with the 5% derates, in
-ps, from the port budget measurement (``make port-budget``) on the layouts
-and parasitics of run R4.
+ps, at the first buffer behind the pin, from the port budget check on the
+layouts and parasitics of run R5 (``runs/excerpts/clock_arrival_r5.txt``,
+which also gives every tap).
 
 .. list-table::
    :header-rows: 1
@@ -150,52 +164,47 @@ and parasitics of run R4.
      - SS
      - TT
      - FF
-   * - assumed by the first partition set
-     - 250
-     - 250
-     - 250
-   * - bracket of the revised partition set
+   * - bracket of the partition set
      - 305 to 360
      - 240 to 285
      - 205 to 240
-   * - ``u_part0`` (R4)
-     - 325.9 to 370.1
-     - 259.0 to 294.3
-     - 221.7 to 251.8
-   * - ``u_part1`` (R4)
-     - 326.0 to 370.1
-     - 259.0 to 294.4
-     - 221.7 to 251.9
-   * - ``u_part2`` (R4)
-     - 320.6 to 364.6
-     - 254.6 to 289.6
-     - 217.6 to 247.4
-   * - ``u_part3`` (R4)
-     - 320.4 to 364.4
-     - 254.4 to 289.4
-     - 217.4 to 247.2
-   * - ``u_part4`` (R4)
-     - 335.9 to 381.5
-     - 264.5 to 300.4
-     - 223.6 to 253.9
-   * - ``u_part5`` (R4)
-     - 335.6 to 381.2
-     - 264.3 to 300.2
-     - 223.4 to 253.6
-   * - ``u_part6`` (R4)
-     - 332.2 to 377.3
-     - 260.9 to 296.4
-     - 220.3 to 250.1
-   * - ``u_part7`` (R4)
-     - 332.2 to 377.2
-     - 260.9 to 296.3
-     - 220.3 to 250.1
+   * - ``u_part0``
+     - 317.2 to 360.7
+     - 248.2 to 282.5
+     - 209.2 to 238.2
+   * - ``u_part1``
+     - 317.1 to 360.6
+     - 248.1 to 282.4
+     - 209.1 to 238.1
+   * - ``u_part2``
+     - 320.4 to 364.3
+     - 251.4 to 286.0
+     - 212.1 to 241.4
+   * - ``u_part3``
+     - 320.3 to 364.2
+     - 251.3 to 285.9
+     - 212.0 to 241.3
+   * - ``u_part4``
+     - 321.8 to 365.8
+     - 252.5 to 287.2
+     - 213.0 to 242.3
+   * - ``u_part5``
+     - 321.7 to 365.6
+     - 252.4 to 287.1
+     - 212.9 to 242.2
+   * - ``u_part6``
+     - 317.2 to 360.7
+     - 248.0 to 282.1
+     - 208.9 to 237.7
+   * - ``u_part7``
+     - 317.2 to 360.6
+     - 247.9 to 282.1
+     - 208.8 to 237.6
 
-The revised bracket was set from run R2. The top of run R4, whose tree
-is balanced to the shorter insertion of the partition closed with the
-revised set, reaches the pins up to 21.5 ps after the bracket's late edge
-at SS (Budget record, section Run R4). The eight instances agree within
-17.1 ps at SS, where R2's agreed within 6.2 ps.
+The eight pins agree within 5.2 ps at SS and 4.7 ps at FF (late edges),
+where R4's agreed within 17.1 and 6.7 ps. Every early edge is kept, and the
+late edges come up to 5.8 ps (SS), 2.2 ps (TT) and 2.3 ps (FF) past the
+bracket (Budget record, section Run R5).
 
 Reset
 -----
@@ -402,11 +411,12 @@ Known limitations
   takes a reference pin as sign-off's does (Views, above). The plain files
   do not depend on it.
 - The revised partition set's clock bracket was set from run R2, and the
-  top of run R4 reaches the partitions' ``clk`` pins up to 21.5 ps after its
-  late edge (Clock, above). Six of its input least delays and one setup
-  share are not met by the top either (Budget record, section Run R4).
-  Flat timing across both levels, which needs no budget, is positive.
-- Both levels pass their whole sign-off runs of R4, and flat timing across
+  top of run R5 reaches the partitions' ``clk`` pins up to 5.8 ps after its
+  late edge (Clock, above). The ``scan_out`` least delay is -29.2 ps
+  against -7 ps at ``u_part2``; every other share and least delay of the
+  set is kept (Budget record, section Run R5). Flat timing across both
+  levels, which needs no budget, is positive.
+- Both levels pass their whole sign-off runs of R5, and flat timing across
   both levels is positive in both modes at SS and FF. DRC was judged on a
   sample of windows (README, section What is closed and open).
 - The top's least input delay on the sample link and the scan inputs is

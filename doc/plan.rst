@@ -431,16 +431,23 @@ Clock, reset, scan and modes
 There is one clock, ``clk``, and no asynchronous domain. It enters at the
 lower-left corner, climbs on M7 over ``u_part0`` to the spine, runs along the
 spine to its centre, and is spread by a balanced H-tree to four column taps.
-Each tap feeds the ``clk`` pins of its two partitions and its spine
-registers. The port registers at the two ends of the spine hang on leaves
-balanced to the same insertion. Every partition pin sees about 250 ps of
-insertion and its own tree adds about 180 ps, against 650 ps allowed. The
-top's spine registers are balanced to the partitions' internal insertion to
-keep skew through the hierarchy within 120 ps. Insertion is the latest clock
-arrival at any flop or SRAM clock pin of the top and all eight partitions, and
-skew is that arrival less the earliest, both nominal at one corner. On-chip
-variation is left to the 5% derates of the timing checks, which credit the
-tree's common part, and is not counted into the skew a second time.
+Each tap feeds its column's spine registers, and the tree builder balances
+them to the partitions' registers. The partitions' ``clk`` pins hang on a
+tree of their own from the H-tree's middle buffer, two levels like the
+taps', with a tap at each column, so that the eight pins arrive together
+within the partition set's latency bracket (section Clock latency). The
+tree builder never sees it. Clock gates are placed at the centre of their
+registers before the tree is built. In run R5 the pins are reached at
+317.1 to 365.8 ps at SS, early to late with the derates, up to 5.8 ps past
+the bracket's late edge, and the partition's
+own tree adds a mean of 159.6 to 192.5 ps (early to late) behind its pin,
+against 650 ps allowed through both levels. The top's spine registers are
+balanced to the partitions' internal insertion to keep skew through the
+hierarchy within 120 ps. Insertion is the latest clock arrival at any flop
+or SRAM clock pin of the top and all eight partitions, and skew is that
+arrival less the earliest, both nominal at one corner. On-chip variation is
+left to the 5% derates of the timing checks, which credit the tree's common
+part, and is not counted into the skew a second time.
 
 ``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
 pipeline of three stages, the same depth to every partition, and reaches the
@@ -487,16 +494,18 @@ that uses it.
 The top is about 636 x 232 um (2.7:1). The lower row of four partitions is
 placed R0 and the upper row MX, so every port faces a horizontal spine about
 40 um tall, whose height is set by the horizontal tracks its buses need. The
-channels between partitions are about 8 um (at most 12). The distributor and
-configuration unit sit at the left end of the spine, the decoder and adapter
-at its centre and the collector at its right end. Partitions route on M1 to
-M6, the top on M1 to M7, and M8 and M9 carry power only. The partition grid
-uses M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
-adds M8 and M9 straps over the die and joins the partitions through M7. The
-static drop allowed is 1.0% in a partition and 2.0% at the top, 3% in sum.
-The top is fed from the chip's bump array over it (Integration notes,
-section Supply).
-For IR analysis each 256x128 takes 6 mW and each 256x64 3.5 mW.
+channels between partitions are about 8 um (at most 12). Each partition's
+port registers are held in a strip beside its pins, and the placer places
+the rest of the spine: in run R5 the distributor sits at the left end, the inner decoder at the centre with the adapter and the
+status and configuration unit beside it, the collector in two groups either
+side of them, and the column registers along both edges of the spine.
+Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power
+only. The partition grid uses M1 and M2 rails and M5 and M6 straps, with its
+supply pins on M6. The top adds M8 and M9 straps over the die and joins the
+partitions through M7. The static drop allowed is 1.0% in a partition and
+2.0% at the top, 3% in sum. The top is fed from the chip's bump array over
+it (Integration notes, section Supply). For IR analysis each 256x128 takes 6
+mW and each 256x64 3.5 mW.
 
 The outline is fixed at RTL freeze from the measured cell area, so that the
 partition's utilization (cells with taps, plus macros, over the core) is 63%.
@@ -604,10 +613,11 @@ partition whose tree gets shorter moves every input's share up and every
 output's least delay down by the same amount. The partition closed with the
 revised set arrives 11 to 16 ps earlier than the R2 one (run B1), so
 inputs take a further 2% of the period (17.8 ps) on their setup budget.
-Output least delays move down by the same amount, but the top's tree below
-each column tap is balanced to the partition's insertion and gives it back
-when the top is closed again on the new views. Output shares and input
-least delays move the safe way.
+The top is closed against the budgets themselves: every repair after the
+tree reads budget views of the partition, whose port arcs are moved to the
+shares and least delays of the set, counted from the partition's mean
+register insertion, an early view for hold and a late one for setup
+(Budget record, section Run R5).
 
 Revised budgets
 ~~~~~~~~~~~~~~~
@@ -749,16 +759,19 @@ reads the corner from ``SIGNOFF_CORNER``. The layout flow loads SS and FF in
 one session and takes the SS bracket, which is the widest.
 
 ======= ============================ ==========================
-Corner  ``clk`` pin, early to late   Source latency, early / late
+Corner  ``clk`` pin in run R2        Source latency, early / late
 ======= ============================ ==========================
 SS      308.9 to 357.1 ps            305 / 360 ps
 TT      243.2 to 282.0 ps            240 / 285 ps
 FF      206.1 to 239.3 ps            205 / 240 ps
 ======= ============================ ==========================
 
-The column taps of the H-tree bring the eight pins within 6.2 ps of each
-other at SS, so the bracket is mostly the derates' spread. Its width costs
-port paths in the partition's own timing, because a port delay counted from
-a reference pin gets no common-path credit for it. In sign-off the credit is
-zero on input and output paths alike, and the layout tool gives none on
-inputs. Paths inside the partition keep the credit.
+The bracket was set from run R2, whose column taps brought the eight pins
+within 6.2 ps of each other at SS. The derates alone spread one pin's early
+and late arrival by 29 ps of the 35 ps at FF, so the eight pins must agree
+within a few picoseconds at every corner. The pin tree brings them within
+4.7 ps at FF in run R5 (Budget record, section Run R5). The bracket's width
+costs port paths in the partition's own timing, because a port delay counted
+from a reference pin gets no common-path credit for it. In sign-off the
+credit is zero on input and output paths alike, and the layout tool gives
+none on inputs. Paths inside the partition keep the credit.

@@ -210,6 +210,42 @@ repaired.
      - 26 tracks at global route, 25 after repair, spine centre
      - 0
      - 42,814 cells synthesized
+   * - C1 to C8 top
+     - not committed, then f8b56fc to 1c33538
+     - routed on an earlier partition (C1 to C6) and R4's (C7, C8); port budget check and flat timing on the layout tool's extraction
+     - +0.9 to +5.5 flat (C6 to C8)
+     - 0
+     - +4.4 to +7.1 flat (FF)
+     - 2 to 53 tracks
+     - 0
+     - pin tree, budget views (Partition clock pins and budget views record)
+   * - R5 partition
+     - 1c33538
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - 40,305 cells synthesized, 46,590 placed (as R4)
+   * - R5 top
+     - 1c33538
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +11.5
+     - 0
+     - +8.6 (FF)
+     - 2 tracks at global route, 7 after repair
+     - 0
+     - 42,814 cells synthesized, 67,903 placed, 651.9 x 245.2 um
+   * - R5 flat
+     - 1c33538
+     - flat timing of both levels, routed, revised constraint set
+     - +11.5
+     - 0
+     - +5.4 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF
 
 Records
 -------
@@ -221,4 +257,6 @@ Records
 - Whole sign-off runs (R2)
 - Hold buffers and spine overflow (H1, G1)
 - Port budget revision (B1)
-- Releases 1.0 (R3) and 1.1 (R4)
+- Partition clock pins and budget views (C1 to C8)
+- Hand-off SDC
+- Releases 1.0 (R3), 1.1 (R4) and 1.2 (R5)

@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 1.2 (R5)
+----------------
+
+Run R5 is ``make signoff`` from a clean clone of commit 1c33538 in the
+project's work area, with an empty build folder, so that the sign-off
+command's lock check compares the locked files (LOCK PASS at both levels).
+The partition, its RTL and its constraint set are those of R4, and the
+partition came out bit for bit as in R4. The top is closed against the
+partition set (Budget record, section Run R5): budget views in every
+repair after the tree, the partitions' ``clk`` pins on a tree of their
+own, clock gates moved to their registers, hold repaired on global routes,
+setup held 5 ps clear in the routed repair, and the M5 straps interleaved
+(run G1). The bench has the cases that answer R4's mutant survivors. The
+only change in the run's tree is ``runs/signoff.csv``, which the run's own
+``--record`` writes, so the hand-off manifest names commit 1c33538 with a
+changed tree. ``make signoff`` took 91 minutes and ended with an error,
+because the port budget check fails on four items (below); every other
+step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``teq_partition``
+     - ``zigzag_teq``
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack, functional, SS
+     - +37.4 ps
+     - +11.5 ps
+   * - hold slack, worst corner
+     - +12.7 ps (FF)
+     - +8.6 ps (FF)
+   * - static IR drop, VDD / VSS
+     - 0.38% / 0.39%
+     - 1.48% / 1.53%
+   * - mutants caught, all / control
+     - 27 of 30 / 17 of 20
+     - 26 of 30 / 16 of 20
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+     - 99.7% / 99.5%
+   * - cells synthesized / placed
+     - 40,305 / 46,590
+     - 42,814 / 67,903
+   * - hold buffers inserted by the flow
+     - as R4
+     - 12,616
+   * - router violations
+     - 0
+     - 0
+   * - global route overflow, first / after repair
+     - 0 / 0 tracks
+     - 2 / 7 tracks
+   * - RTL against netlist, points on random simulation
+     - 956 of 27,386
+     - 189 of 39,707
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on R5
+   * - flat timing, both levels, both modes, SS and FF
+     - pass: whole run +11.5 / +23.2 ps (SS) and +179.2 / +5.4 ps (FF),
+       setup / hold; every instance positive, least port slack 79.3 ps
+       setup and 54.2 ps hold (Budget record, section Run R5)
+   * - port budgets against the partition set
+     - fail on four items: the ``scan_out`` least delay (-29.2 ps against
+       -7 ps) and the ``clk`` bracket's late edge at SS, TT and FF (5.8,
+       2.2 and 2.3 ps past it); every other share and least delay kept
+       (``runs/excerpts/port_budget_check_r5.txt``, clock arrival at every
+       pin and tap in ``runs/excerpts/clock_arrival_r5.txt``; pending)
+   * - clock insertion and skew through the hierarchy
+     - 600.6 ps and 102.9 ps at SS, 456.8 and 74.8 at TT, 377.4 and 60.4 at
+       FF, 84,496 sinks; pass
+   * - IR drop sum, VDD / VSS
+     - 1.86% / 1.92%; pass
+   * - floorplan and SLVT
+     - utilization 64.3%, channels 8.208 um, SLVT 13.6% and 15.4%; pass
+   * - four-state reset, scan shift, unit benches
+     - pass (6,118 cycles; 10,817 shifts; 27 of 27 runs)
+   * - equivalence of the final netlists
+     - both levels equivalent
+   * - hand-off views and read-back
+     - 32 files in the manifest (``runs/handoff_manifest.txt``, written by
+       ``flow/manifest.py``); every view read back and every plain SDC
+       within 1 ps of the own set's port slack (26 passing lines); pass
+
+The top's setup slack fell from +12.9 to +11.5 ps and its worst paths are
+the decoder's own; its hold buffers more than doubled (5,274 to 12,616),
+since the budget views ask the top for every least delay of the set.
+
+The sign-off command's release bars then ran on the R5 build: ``make
+release`` passed the partition (SIGNOFF PASS, 29 checks, the lock and the
+comparison with ``runs/signoff.csv`` among them), and its run of the top
+was stopped by the machine's memory limit, which killed the sign-off
+command while its parallel steps held more than 40 GB. The top's release
+run was started again alone, ``signoff run signoff/zigzag_teq.toml
+--release -j 6``, and passed: SIGNOFF PASS, 30 checks, in 66 minutes, with
+the same slack and mutants (26 of 30) as R5. Excerpts are in
+``runs/excerpts/release_teq_partition.txt`` and
+``runs/excerpts/release_zigzag_teq.txt``.
+
+Short excerpts of both reports, written by ``runs/excerpt.py``, are in
+``runs/excerpts/``, and the figures of both levels in ``runs/signoff.csv``.
+The excerpts of R4 are in the history of ``runs/excerpts/`` at commit
+ac6d6df. No landing rehearsal was run on this release; the landing's own
+check run is its record.
+
 Release 1.1 (R4)
 ----------------
 
@@ -88,8 +199,9 @@ The whole run took 68 minutes.
      - 32 files in the manifest (``runs/handoff_manifest.txt``, written by
        ``flow/manifest.py``); every view read back (27 passing lines); pass
 
-Short excerpts of both reports, written by ``runs/excerpt.py``, are in
-``runs/excerpts/``, and the figures of both levels in ``runs/signoff.csv``.
+Short excerpts of both reports, written by ``runs/excerpt.py``, were in
+``runs/excerpts/`` (now R5's; R4's in their history at commit ac6d6df), and
+the figures of both levels in ``runs/signoff.csv``.
 
 The sign-off command's release bars (``make release``) ran afterwards on
 the R4 build, from a clean clone of commit cdd1339 in the project's work
@@ -97,9 +209,10 @@ area: SIGNOFF PASS at both levels, 29 checks at the partition and 30 at the
 top, with the lock and the comparison with ``runs/signoff.csv`` (every
 figure recorded and measured) among them, in 57 minutes. The top's hold
 and setup slack and its mutants (26 of 30) came out as in R4, and the
-partition's mutant run again caught 27 of 30. Excerpts are in
+partition's mutant run again caught 27 of 30. Excerpts were in
 ``runs/excerpts/release_teq_partition.txt`` and
-``runs/excerpts/release_zigzag_teq.txt``.
+``runs/excerpts/release_zigzag_teq.txt``, which now hold R5's; R4's are in
+their history at commit ac6d6df.
 
 The landing's checks (``make test``, run by ``.ci/run`` from a clean clone
 of commit a122c1c with an empty home folder) passed 27 of 27 steps in 1,861

@@ -23,16 +23,16 @@ zigzag_teq,bench_net_symbols_per_cycle,6.99
 zigzag_teq,bench_pass2_stall_cycles,112
 zigzag_teq,bench_sample_wait_cycles,224
 zigzag_teq,bench_turnaround_cycles,18
-zigzag_teq,cell_area_um2,9521.37
+zigzag_teq,cell_area_um2,10178.3
 zigzag_teq,core_area_um2,31681.8
 zigzag_teq,die_area_um2,159817
 zigzag_teq,excepted_endpoints,4
 zigzag_teq,exceptions,3
-zigzag_teq,hold_slack_ns,0.007148
+zigzag_teq,hold_slack_ns,0.008648
 zigzag_teq,max_delays_ns,0.888
 zigzag_teq,period_ns,0.888
-zigzag_teq,power_mw,308.906
-zigzag_teq,setup_slack_ns,0.012905
+zigzag_teq,power_mw,308.949
+zigzag_teq,setup_slack_ns,0.011526
 zigzag_teq,synth_cells,42814
 zigzag_teq,timed_endpoints,55006
-zigzag_teq,wire_length_um,804656
+zigzag_teq,wire_length_um,822912

@@ -7,6 +7,9 @@ OWN_THREADS ?= 2
 OWN_FLOW ?= $(if $(BUILD),$(BUILD),build/flow)
 OWN_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 OWN_TIMEOUT ?= 300
+# the shift runs about 80 s alone and took past 300 s beside the landing's
+# sign-off runs; its limit stops a hang, not a slow machine
+SCANSHIFT_TIMEOUT ?= 1800
 PYTHON ?= python3
 
 FOURSTATE := build/fourstate
@@ -69,7 +72,7 @@ chain_trace = $(PYTHON) tb/scan_chains.py --partition $(1) --top $(2) \
 
 # $(call shift_run,partition netlist,top netlist,folder)
 shift_run = printf '%s\n' $(SCAN_MODELS) $(1) $(2) tb/scan_shift_tb.sv > $(3)/shift.f && \
-  { timeout $(OWN_TIMEOUT) poppy sim -nospecify +incdir+$(3) -f $(3)/shift.f --top scan_shift_tb --seed 1 \
+  { timeout $(SCANSHIFT_TIMEOUT) poppy sim -nospecify +incdir+$(3) -f $(3)/shift.f --top scan_shift_tb --seed 1 \
   --threads $(OWN_THREADS) > $(3)/shift.log 2>&1; echo "exit $$?" >> $(3)/shift.log; }
 
 # chains traced in both netlists, every flop counted

@@ -109,8 +109,18 @@ the same slack and mutants (26 of 30) as R5. Excerpts are in
 Short excerpts of both reports, written by ``runs/excerpt.py``, are in
 ``runs/excerpts/``, and the figures of both levels in ``runs/signoff.csv``.
 The excerpts of R4 are in the history of ``runs/excerpts/`` at commit
-ac6d6df. No landing rehearsal was run on this release; the landing's own
-check run is its record.
+ac6d6df.
+
+The landing's checks on commit a0d20ac failed one step of 27: the scan
+shift's simulation passed the 300 s limit that it shared with the
+four-state check while the sign-off runs ran beside it (607 s for the whole
+step, against about 80 s for the simulation alone), and was stopped. The
+shift has had a limit of its own since, 1800 s, which stops a hang rather
+than a slow machine (commit 802fb2d). The landing's checks (``make test``,
+run by ``.ci/run`` from a clone of commit 802fb2d with an empty home
+folder, its build folder holding only R5's flow results, so that the flow
+steps found nothing to redo) then passed 27 of 27 steps in 1,416 s, the
+scan shift in 176 s and the port budget step as pending.
 
 Release 1.1 (R4)
 ----------------

@@ -259,6 +259,7 @@ include tools/own_checks.mk
 include tools/equivalence.mk
 include tools/unit.mk
 include flow/handoff.mk
+include eco/sources.mk
 
 # every level from a clean build to GDS, then the sign-off command at each
 # level, partition first, the hand-off views read back, and the project's

@@ -6,7 +6,8 @@ link and returns hard PAM4 decisions, block by block and in block order, on
 the decision link. Configuration packets and status reads travel in band on
 the same two links. This document gives what can be seen at the ports and
 registers of the top level ``zigzag_teq`` and of the hardened partition
-``teq_partition``. The arithmetic of every unit is defined in the plan
+``teq_partition``, as of release 1.3, which adds the read and clear command
+to release 1.2. The arithmetic of every unit is defined in the plan
 (Zigzag-TEQ plan, sections "Prefilter", "Trellis engine" and "Inner
 decoder").
 
@@ -142,7 +143,7 @@ A configuration beat carries one command.
 ============== ================================================================
 Bits           Field
 ============== ================================================================
-3:0            opcode: 1 register write, 2 status read, others invalid
+3:0            opcode: 1 register write, 2 status read, 3 read and clear, others invalid
 13:8           register address
 31:16          write data
 7:4            ignored
@@ -159,99 +160,149 @@ A status reply is one beat with ``dec_type`` 1 and ``dec_data`` equal to
 their replies. A read that finds eight waiting is not answered and counts in
 ``CFG_ERRORS``.
 
+Read and clear
+~~~~~~~~~~~~~~
+
+A read and clear (opcode 3) of a clearable counter is answered exactly as a
+status read of the same address: one reply beat, in the order of the reads,
+and it waits among the eight. The counter restarts at the edge at which the
+reply's value is taken. For a configuration beat sampled at edge t that is
+edge t + 3, the edge at which a plain read of that beat would take its value.
+The count after that edge is the number of events that the counter adds at
+edge t + 3 itself, so no event is lost or counted twice: at any time, the
+values returned by the read and clears of a counter since reset plus its
+present count equal, modulo 2^16, the count that it would hold with no clears.
+
+The clearable counters are 0x30 to 0x33, 0x35 and 0x37 to 0x3C.
+``SYNDROME_FAILS`` (0x34) is not, because the front end aligns by the
+differences of its reads (section "Codeword alignment"), nor are
+``TURNAROUND_MAX`` (0x36), which holds the partitions' worst turnaround, and
+``PORT_ERRORS`` (0x3D), the chip's fault indicator. A read and clear of one of
+these, of a configuration register or of an unmapped address is answered as a
+status read, clears nothing and counts in ``CFG_ERRORS``. A read and clear
+that finds eight reads waiting is not answered, clears nothing and counts in
+``CFG_ERRORS``, as a read does.
+
+A read and clear of ``CFG_ERRORS`` returns the count of the errors before it
+and restarts the count from 0, because an answered read and clear is itself no
+error. The summed counters (0x38, 0x3B and 0x3C) restart from the number of
+partition pulses that they add at edge t + 3, which is 0 to 8.
+
 Register map
 ~~~~~~~~~~~~
 
 All registers are 16 bits. Fields that are not listed read as 0. Counters wrap
-at 2^16 and are cleared by reset only.
+at 2^16. Reset clears every counter, and a read and clear clears the counters
+marked "yes" in the column "Clear" (section "Read and clear").
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 10 56
+   :widths: 11 20 9 8 52
 
    * - Address
      - Name
      - Reset
+     - Clear
      - Fields
    * - 0x00
      - ``CTRL``
      - 0x000D
+     - no
      - bit 0 pass two enable, bit 1 LMS enable, bits 3:2 codewords per block minus one
    * - 0x01
      - ``FRAME_BLOCKS``
      - 8
+     - no
      - bits 7:0 blocks per frame ``N``, 0 is taken as 1
    * - 0x02
      - ``LMS_STEP``
      - 1
+     - no
      - bits 3:0 adapter step ``mu``
    * - 0x10 + k
      - ``TAPk``
      - see below
+     - no
      - bits 7:0 prefilter tap ``c_k``, k = 0 to 14
    * - 0x20
      - ``TARGET1``
      - 8
+     - no
      - bits 5:0 target coefficient ``G1``
    * - 0x21 + m
      - ``TARGETm+2``
      - 0
+     - no
      - bits 4:0 tail coefficient ``G(m+2)``, m = 0 to 5
    * - 0x30
      - ``BLK_DELIVERED``
      - 0
+     - yes
      - blocks sent with decisions
    * - 0x31
      - ``BLK_DROPPED``
      - 0
+     - yes
      - blocks that found no free slot
    * - 0x32
      - ``BLK_ABORTED``
      - 0
+     - yes
      - blocks cut by an early frame start
    * - 0x33
      - ``FRAMES``
      - 0
+     - yes
      - frame starts
    * - 0x34
      - ``SYNDROME_FAILS``
      - 0
+     - no
      - codewords whose decoder input failed the extended Hamming check
    * - 0x35
      - ``STRAY_BEATS``
      - 0
+     - yes
      - sample beats outside a frame, and beats of type 3
    * - 0x36
      - ``TURNAROUND_MAX``
      - 0
+     - no
      - bits 4:0 worst turnaround in cycles
    * - 0x37
      - ``DECODER_IDLE``
      - 0
+     - yes
      - lane cycles idle while a request waited
    * - 0x38
      - ``PASS2_STALLS``
      - 0
+     - yes
      - cycles in which an engine of a partition waited in pass two for priors, summed over partitions
    * - 0x39
      - ``LMS_UPDATES``
      - 0
+     - yes
      - error reports applied by the adapter
    * - 0x3A
      - ``CFG_ERRORS``
      - 0
-     - invalid configuration packets and unanswered reads
+     - yes
+     - invalid configuration packets, unanswered reads and read and clears of registers that are not clearable
    * - 0x3B
      - ``BLK_FINISHED``
      - 0
+     - yes
      - blocks whose decisions entered a partition's readout buffer, summed over partitions
    * - 0x3C
      - ``SAMPLE_WAITS``
      - 0
+     - yes
      - cycles in which an engine of a partition waited for samples in a pass, summed over partitions
    * - 0x3D
      - ``PORT_ERRORS``
      - 0
+     - no
      - protocol errors at partition ports, summed over partitions
 
 Taps reset to 32 at ``TAP7`` and 0 elsewhere, a pass-through prefilter.
@@ -273,6 +324,14 @@ is on the decision link, and a dropped or aborted block never counts. A read
 whose configuration beat arrives after that first beat includes the block.
 Once every block received since reset has left on the decision link,
 ``BLK_FINISHED`` and ``BLK_DELIVERED`` read the same value.
+
+Where a counter has been cleared by a read and clear, this equality and the
+bounds on ``SAMPLE_WAITS`` below hold for its sum, the values returned by its
+read and clears since reset plus a later read, and not for the present count.
+A clear of ``BLK_DELIVERED`` or ``BLK_FINISHED`` while a finished block waits
+for the decision link leaves the two present counts unequal for good, and a
+clear of ``SAMPLE_WAITS`` between a block's last wait and its first decision
+beat takes that block's count out of the present value.
 
 An engine waits for samples for at least one cycle at the start of pass one
 of every block, because it reads the first sample word of the block only once
@@ -497,6 +556,18 @@ Requests that meet
      - round robin among partitions
    * - a status read in the cycle after an event that it counts
      - the order is free
+   * - a read and clear and an event of its counter that is added at the edge of the clear
+     - the event counts after the clear, in the next reply
+   * - a read and clear and an event of its counter in the cycles around the clear
+     - the event counts in this reply or in the next one, and in exactly one of them
+   * - a read and clear that finds eight reads waiting
+     - not answered, nothing cleared, counts in ``CFG_ERRORS``
+   * - a read and clear of ``CFG_ERRORS``
+     - returns the errors before it, the count restarts from 0
+   * - a read and clear of ``SYNDROME_FAILS``, ``TURNAROUND_MAX``, ``PORT_ERRORS``, a configuration register or an unmapped address
+     - answered as a read, nothing cleared, counts in ``CFG_ERRORS``
+   * - a plain read just before or just after a read and clear of the same counter
+     - each takes the count at its own edge, so the read before includes what the clear returns and the read after counts from the restart
    * - a read of ``BLK_FINISHED`` or ``SAMPLE_WAITS`` while blocks are in the partitions
      - the value lies within the bounds of section "Partition event counters"
    * - a block's first beat in the cycle in which its engine frees a slot

@@ -5,6 +5,11 @@ HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
 HANDOFF_PART := $(HANDOFF)/teq_partition
 HANDOFF_TOP := $(HANDOFF)/zigzag_teq
+# the top's layout and sign-off run: release 1.2's, or the ECO'd top's
+HANDOFF_TOP_FLOW ?= $(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/zigzag_teq
+FLOW_DIR_teq_partition = $(PART)
+FLOW_DIR_zigzag_teq = $(HANDOFF_TOP_FLOW)
 LIBERTY_NAMES := slow typical fast
 LIBERTY_CORNER_slow := SS
 LIBERTY_CORNER_typical := TT
@@ -29,7 +34,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) flow/manifest.py FORCE
 $(HANDOFF_PART)/teq_partition.gds: $(PART)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/zigzag_teq.gds: $(TOP)/final.gds
+$(HANDOFF_TOP)/zigzag_teq.gds: $(HANDOFF_TOP_FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_PART)/teq_partition.lef: $(PART)/teq_partition.lef
@@ -44,7 +49,7 @@ $(HANDOFF_PART)/teq_partition.v $(HANDOFF_PART)/teq_partition.pg.v &: $(PART)/fi
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	DB_IN=$< OUT=$(HANDOFF_PART)/teq_partition.v OUT_SUPPLY=$(HANDOFF_PART)/teq_partition.pg.v \
 	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist_teq_partition.log)
-$(HANDOFF_TOP)/zigzag_teq.v $(HANDOFF_TOP)/zigzag_teq.pg.v &: $(TOP)/final.odb flow/handoff_netlist.tcl
+$(HANDOFF_TOP)/zigzag_teq.v $(HANDOFF_TOP)/zigzag_teq.pg.v &: $(HANDOFF_TOP_FLOW)/final.odb flow/handoff_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	DB_IN=$< OUT=$(HANDOFF_TOP)/zigzag_teq.v OUT_SUPPLY=$(HANDOFF_TOP)/zigzag_teq.pg.v \
 	  $(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/netlist_zigzag_teq.log)
@@ -53,7 +58,7 @@ $(HANDOFF_TOP)/zigzag_teq.v $(HANDOFF_TOP)/zigzag_teq.pg.v &: $(TOP)/final.odb f
 $(HANDOFF_PART)/teq_partition.%.spef: $(HANDOFF_SIGNOFF)/teq_partition/parasitics/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/zigzag_teq.%.spef: $(HANDOFF_SIGNOFF)/zigzag_teq/parasitics/%.spef
+$(HANDOFF_TOP)/zigzag_teq.%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -85,10 +90,10 @@ timer = THREADS=$(THREADS) PLATFORM_DIR=$(TIMER_PLATFORM) openroad -threads $(TH
 
 # $(call handoff_sdc,level,mode,corner,sdc,prerequisites,settings)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),$(HANDOFF)/$(1)/$(1).$(2).sdc) &: $(BUILD)/$(1)/final.def $(4) \
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),$(HANDOFF)/$(1)/$(1).$(2).sdc) &: $(FLOW_DIR_$(1))/final.def $(4) \
   $(HANDOFF)/$(1)/$(1).$(3).spef flow/handoff_sdc.tcl flow/port_slack.tcl $(TIMER_PLATFORM)/lib/NLDM/.done $(5)
 	@mkdir -p $(HANDOFF_LOGS)
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF_IN=$(BUILD)/$(1)/final.def SDC=$(4) SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF_IN=$(FLOW_DIR_$(1))/final.def SDC=$(4) SPEF=$(HANDOFF)/$(1)/$(1).$(3).spef \
 	  OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(if $(filter SS,$(3)),REFERENCE_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc) \
 	  FIGURES=$(HANDOFF_LOGS)/$(1).$(2).$(3).slack $(6) \
 	  $$(call timer,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1).$(2).$(3).log)
@@ -103,7 +108,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 # missing file and on the session's own checks.
 HANDOFF_CHECK_FILES ?= $(HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(HANDOFF_LOGS)/check
-HANDOFF_TOP_DEF ?= $(TOP)/final.def
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_FLOW)/final.def
 
 # $(call readback,view,level,file,log,settings,inputs[,runner])
 readback = { $(5) LEVEL=$(2) VIEW=$(1) FILE=$(3) INPUTS="$(6)" $(call $(or $(7),layout),flow/handoff_check.tcl,$(4)); code=$$?; \

@@ -260,6 +260,7 @@ include tools/equivalence.mk
 include tools/unit.mk
 include flow/handoff.mk
 include eco/sources.mk
+include runs/runs.mk
 
 # every level from a clean build to GDS, then the sign-off command at each
 # level, partition first, the hand-off views read back, and the project's

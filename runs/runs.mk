@@ -1,0 +1,32 @@
+# run records: where the top's hold buffers sit, and the paths behind the
+# release figures, from a finished build
+RUNS_OUT ?= build/runs
+HOLD_BUFFERS_DB ?= $(TOP)/final.odb
+FLAT_PATHS_CORNERS ?= SS FF
+FLAT_PATHS_INPUTS ?= u_part3/rst_n u_part3/blk_abort u_part1/ext_gnt u_part5/scan_in[1]
+FLAT_PATHS_OUTPUTS ?= u_part0/dcs_data[13] u_part0/ext_data[20] u_part0/lms_data[8] u_part1/sts_turnaround[1]
+TOP_PATHS_DB ?= $(TOP)/final.odb
+
+# $(call run_record,name,command); prints the record and fails with it
+run_record = mkdir -p $(RUNS_OUT) && rm -f $(RUNS_OUT)/$(1).txt && \
+  { $(2); code=$$?; cat $(RUNS_OUT)/$(1).txt 2> /dev/null; grep '^FAIL ' $(RUNS_OUT)/$(1).log; \
+    if [ $$code -ne 0 ] || ! grep -q '^pass ' $(RUNS_OUT)/$(1).log; then \
+      echo "FAIL $(1): exit status $$code, log $(RUNS_OUT)/$(1).log"; exit 1; fi; }
+
+.PHONY: hold-buffers flat-paths top-paths
+hold-buffers:
+	@$(call run_record,hold_buffers,DB=$(HOLD_BUFFERS_DB) RESULTS=$(RUNS_OUT)/hold_buffers.txt \
+	  $(call layout,runs/hold_buffers.tcl,$(RUNS_OUT)/hold_buffers.log))
+
+flat-paths:
+	@for corner in $(FLAT_PATHS_CORNERS); do \
+	  $(call run_record,flat_paths_$$corner,CORNER=$$corner PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) \
+	    TOP_SDC=$(TOP_SDC) PORTS='$(FLAT_PATHS_INPUTS)' OUTPUTS='$(FLAT_PATHS_OUTPUTS)' \
+	    RESULTS=$(RUNS_OUT)/flat_paths_$$corner.txt \
+	    $(call layout,runs/flat_paths.tcl,$(RUNS_OUT)/flat_paths_$$corner.log)) || exit 1; \
+	done
+
+top-paths:
+	@$(call run_record,top_paths,$(TOP_ROUTE_ENV) REPORTS=$(RUNS_OUT) DB_IN=$(TOP_PATHS_DB) \
+	  PORTS='$(FLAT_PATHS_INPUTS) $(FLAT_PATHS_OUTPUTS)' RESULTS=$(RUNS_OUT)/top_paths.txt \
+	  $(call layout,runs/top_paths.tcl,$(RUNS_OUT)/top_paths.log))

@@ -122,6 +122,258 @@ folder, its build folder holding only R5's flow results, so that the flow
 steps found nothing to redo) then passed 27 of 27 steps in 1,416 s, the
 scan shift in 176 s and the port budget step as pending.
 
+Hold buffers and skew of release 1.2
+------------------------------------
+
+Release 1.2 left the top with 12,616 hold buffers, against 5,274 in R4,
+and raised the nominal skew through the hierarchy at SS from 71.0 to
+102.9 ps. Both figures were traced on R5's build, which was read and not
+changed. The scripts are ``runs/hold_buffers.tcl``, ``runs/flat_paths.tcl``
+and ``runs/top_paths.tcl`` (``make hold-buffers``, ``make flat-paths`` and
+``make top-paths`` with ``BUILD``, ``FLAT_PART`` and ``FLAT_TOP`` pointed
+at R5's build folder), and their outputs are in ``runs/excerpts/`` under
+the names given below.
+
+Where the hold buffers sit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair names each buffer that it inserts ``holdN``. R5's final
+top database holds exactly 12,616 such cells, the sum of what the repair
+reports after the tree (48), at global route (40 and 10,221) and after
+detailed route (2,307). Each buffer is followed forward through
+combinational cells to the registers, partition pins and chip ports that it
+feeds, and backward to those that feed it. It is counted under the
+partition input or chip output at its end if there is one, else under the
+partition output or chip input at its start, else as a path between top
+registers, by the register pin that the path ends on. Its unit is that of
+the top registers at its end, or at its start where it ends on a partition
+pin. The same count on the databases after the tree and after global
+route shows when each class was padded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path padded
+     - After the tree
+     - After global route
+     - Final
+   * - partition outputs into the columns' registers
+     - 13
+     - 8,586
+     - 8,586
+   * - chip inputs (``smp_*``, ``scan_in``) into top registers
+     - 22
+     - 1,007
+     - 1,044
+   * - top registers to a scan input (SI)
+     - 1
+     - 451
+     - 1,425
+   * - top registers to a data input (D, or D and SI)
+     - 4
+     - 257
+     - 1,467
+   * - into partition inputs
+     - 8
+     - 8
+     - 94
+   * - all
+     - 48
+     - 10,309
+     - 12,616
+
+Two thirds of the buffers lie between a partition output and the column
+register that captures it, all but 13 placed at global route: ``dcs_*``
+3,721, ``ext_*`` 3,693, ``lms_*`` 930, ``sts_*`` 226 and ``blk_room`` 16.
+The four columns hold 1,942 (``u_column0``), 2,176, 2,521 and 1,947 of
+them. The repair after detailed route added the rest, mostly between top
+registers (2,184), by unit mostly in ``u_decoder`` (from 243 to 1,487) and
+``u_collector`` (from 248 to 671). Only 94 buffers stand in front of
+partition inputs (``cfg_*`` 40, ``scan_in`` 17, ``rst_n`` 13, ``blk_*`` 9,
+``scan_en`` 8, ``ext_gnt`` 4, ``lms_ack`` 3). In the final database the
+units hold 2,009, 2,275, 2,613 and 2,091 (``u_column0`` to
+``u_column3``), 1,487 (``u_decoder``), 1,321 (``u_distributor``, 993 of
+them on the sample link), 671 (``u_collector``), 36 (``u_status``) and 9
+(``u_adapter``), and 104 buffers feed registers of several units or of the
+top module (``hold_buffers_r5.txt``, ``hold_buffers_r5_clock_tree.txt``,
+``hold_buffers_r5_global_route.txt``). R4's record gives only its total,
+so no comparison by class is made.
+
+Flat timing at FF on sample bits shows the partition outputs captured late.
+Hold is timed with the derates. The top's timing in the last column is
+that of its repair, on the final database with the budget views in place of
+the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output at FF
+     - Launch, capture clock (ps)
+     - Top hold buffers
+     - Hold slack, flat
+     - Hold slack, top
+   * - ``u_part0/dcs_data[13]``
+     - 316.6, 372.6
+     - 7, 66.7 ps
+     - +63.9 ps
+     - +30.8 ps
+   * - ``u_part0/ext_data[20]``
+     - 311.0, 376.8
+     - 5, 69.6 ps
+     - +55.7 ps
+     - +33.3 ps
+   * - ``u_part0/lms_data[8]``
+     - 309.4, 377.4
+     - 7, 68.7 ps
+     - +63.4 ps
+     - +33.4 ps
+   * - ``u_part1/sts_turnaround[1]``
+     - 311.1, 373.8
+     - none
+     - +78.5 ps
+     - +32.0 ps
+
+The column register is clocked 56.0 to 68.0 ps after the partition
+register that launches to it. With its buffers each padded path holds 25.8
+to 28.4 ps more than the repair's 5 ps margin in the top's timing, and 50.7
+to 58.9 ps more in flat timing (``flat_paths_r5_FF.txt``,
+``top_paths_r5.txt``).
+
+Which sinks give the skew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree check takes the latest nominal arrival at any flop, latch or
+SRAM clock pin of both levels less the earliest. ``runs/flat_paths.tcl``
+repeats that measurement on the same netlists and parasitics (84,496 sinks,
+102.9 ps at SS and 60.4 ps at FF, as the check) and names the two sinks.
+At SS the earliest is the clock pin of ``u_part1``'s
+``u_soft_store.u_ext_sram.u_ram`` (a 256x64 SRAM), early at 497.7 ps, and
+the latest is ``u_collector.order_run_count[32][4]``, late at 600.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, nominal at SS
+     - To the earliest sink (ps)
+     - To the latest sink (ps)
+   * - top tree, ``clk`` to ``clock_middle``
+     - 203.9
+     - 209.2
+   * - pin tree, ``clock_pins_branch_0`` and ``clock_pins_tap_0``
+     - 117.5
+     -
+   * - top tree, ``clkbuf_0_clock_middle_clk``, ``clock_branch_0`` and
+       ``clock_tap_0``
+     -
+     - 149.0
+   * - column 0's tap tree, four buffers
+     -
+     - 191.8
+   * - clock gate ``clockgate$_313`` (ICGx1) and the BUFx2 behind it
+     -
+     - 50.6
+   * - partition tree of ``u_part1``, five buffers
+     - 176.3
+     -
+   * - arrival
+     - 497.7 (early)
+     - 600.6 (late)
+
+Both are nominal, with the derates removed, yet the timer still parts the
+early and late arrival at one pin, along with the minimum and maximum slews
+that it carries down the tree (14.1 and 14.6 ps at the first buffer). The
+earliest sink arrives at 515.3 ps late and the latest at 573.0 ps early. Of
+the 102.9 ps, 85.3 ps lie between the two sinks' late arrivals. The latest
+sink is not a lone case. At SS 11,332 of the 12,584 top registers arrive
+after the latest partition sink (554.0 ps), behind 781 clock nets, and at
+FF 6,799 do. At FF the earliest sink is the same SRAM in ``u_part7``
+(``flat_paths_r5_SS.txt``, ``flat_paths_r5_FF.txt``).
+
+R4's record gives 568.1 ps of insertion and 71.0 ps of skew at SS. Its
+earliest sink therefore arrived at 497.1 ps, against 497.7 ps in R5, and
+the rise of 31.9 ps is in the latest arrival (568.1 to 600.6 ps). Which
+sinks gave R4's figure is not recorded and is not known.
+
+Input least delays
+~~~~~~~~~~~~~~~~~~
+
+The port budget check counts an input's least delay from the copy's mean
+early register arrival to the earliest arrival at the leaf behind the pin,
+with the derates. The earliest path to each pin named in the check's
+excerpt was timed flat at FF and reproduces its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input at FF
+     - Least delay, set (ps)
+     - Launch clock after the mean
+     - Clock to output
+     - On to the leaf
+     - Top hold buffers
+     - Hold slack, top
+   * - ``u_part3/rst_n``
+     - 63.6, 37
+     - 11.7
+     - 32.5
+     - 20.1
+     - 1, 14.6 ps
+     - +26.3 ps
+   * - ``u_part3/blk_abort``
+     - 56.4, 37
+     - 13.0
+     - 37.3
+     - 6.1
+     - none
+     - +18.3 ps
+   * - ``u_part1/ext_gnt``
+     - 61.6, 38
+     - 15.9
+     - 30.8
+     - 15.0
+     - none
+     - +19.5 ps
+   * - ``u_part5/scan_in[1]``
+     - 57.4, 38
+     - 10.6
+     - 28.0
+     - 18.8
+     - none
+     - +17.2 ps
+
+Three of the four paths carry no hold buffer of the top. Their launching
+register is clocked 10.6 to 15.9 ps after the copy's mean, and with its
+clock to output that already gives 38.6 to 50.3 ps, against the 37 and
+38 ps that the set asks. The wires and gates on to the leaf add 6.1 to
+18.8 ps. On ``rst_n`` one buffer gives 14.6 ps of the 26.6 ps over the set.
+The surplus on the inputs is therefore not padding. It comes from top
+registers that are clocked later than the partition registers, the same
+lateness that gives the skew its latest sink, and from their clock to
+output. At the outputs the same lateness makes the capture late, and that
+is where the buffers are. In the top's timing these inputs hold 17.2 to
+26.3 ps at FF, over the repair's 5 ps margin. In the same port budget
+excerpt the output least delays are kept 51.2 to 54.9 ps over the set
+(``dcs_*`` 59.2 against 8 ps, ``ext_*`` 58.0 against 5, ``lms_*`` 57.2
+against 4, ``sts_*`` 61.8 against 10, ``blk_room`` 72.9 against 18).
+
+Not examined
+~~~~~~~~~~~~
+
+- The global route database, where 8,573 of the output buffers were
+  placed, was not timed again. By the repair's report the tree there had
+  been evened to an estimated skew of 148.7 ps and the worst hold was
+  -130.9 ps over 1,953 endpoints before padding. Why the padded outputs
+  hold 25.8 to 28.4 ps more than the margin in the top's timing of the
+  final database is open.
+- Only the eight sample paths above were timed one by one. The classes of
+  all 12,616 buffers are read from the netlist's connections, not from
+  timing.
+- Shift mode was not timed. The scan input buffers are counted as the flow
+  repairs them, with ``scan_en`` free.
+- What parts the nominal early and late arrivals at one pin (17.6 ps at the
+  earliest sink, 27.6 ps at the latest) was not traced beyond the slews.
+- R4's buffers by class and its sink pair are not known.
+
 Release 1.1 (R4)
 ----------------
 

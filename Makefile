@@ -260,6 +260,7 @@ include tools/equivalence.mk
 include tools/unit.mk
 include flow/handoff.mk
 include eco/eco.mk
+include runs/runs.mk
 
 # Every level from a clean build to GDS, release 1.3's ECO on the routed
 # top, then the sign-off command on the partition and on the ECO'd top, the

@@ -6,8 +6,8 @@ proc take_netlist {netlist} {
 }
 
 # Repair goes by the worst end, and the routed design's own ends read
-# slower on global routes than they are, so it would stop short of the
-# change's ends; closing every reachable end takes those to the margin.
+# slower on global routes than they are. Closing every reachable end takes
+# the change's own ends to the margin.
 proc eco_repair_settings {} {
   set_opt_config -close_reachable 1
 }

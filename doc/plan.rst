@@ -300,7 +300,8 @@ distributor        top       Parses the sample link, counts frames and blocks,
 config, status     top       Holds the registers, sends writes to the
                              partitions on the configuration bus, counts the
                              top's events and all four status events of the
-                             partitions, and answers status reads.
+                             partitions, and answers status reads and, from
+                             release 1.3, read and clears.
 inner decoder      top       Three lanes and an arbiter. A ready codeword is
                              counted by partition. The arbiter grants a lane's
                              next codeword at least six cycles before its

@@ -148,3 +148,4 @@ eco-checks:
 	  echo "== $$check"; $(MAKE) -s $$check || status=1; \
 	done; \
 	exit $$status
+equivalence-zigzag_teq_eco: $(ECO_DIR)/design.json

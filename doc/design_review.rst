@@ -8,7 +8,9 @@ or run that covers it. Rows R1 to R9 come from the review of the first plan,
 rows C1 to C5 from a second reading of the same plan, rows N1 to N15 from
 the review of the revised plan, row S1 from a review of the design after
 RTL freeze, row S2 from a review of the interface as changed for S1, and
-rows T1 to T7 from a review of release 1.1 (run R4).
+rows T1 to T7 from a review of release 1.1 (run R4), rows U1 to U3 from a
+review of release 1.2 (run R5), and rows E1 to E3 from the review of the
+read and clear command that release 1.3 adds as an ECO.
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -213,3 +215,33 @@ partition's outline, RTL, layout and views stay as they were.
      - minor
      - The README states that the kit has no antenna rules.
      - README, section Release 1.2.
+   * - U1
+     - Release state unstated. ``make signoff`` ends with an error because the port budget check fails on four items, and the README's release section did not say plainly that the design is not signed off.
+     - serious
+     - The README's release section says so in its first paragraph and names the rows of ``signoff/pending``.
+     - README, section Release 1.3.
+   * - U2
+     - Release bars out of memory. ``make release`` as committed ran the top's sign-off out of the machine's memory (over 40 GB in parallel steps), and the top's run was finished by hand with ``-j 6``.
+     - serious
+     - The Makefile fixes the sign-off command's job count for each level (8 at the partition, 6 at the top), and the release is recorded from ``make release`` as written.
+     - ``make release`` of release 1.3 (run R6); Tools, section Settings.
+   * - U3
+     - Top padding. The input least delays are kept 19 to 27 ps over the set, the top's hold buffers rose from 5,274 (R4) to 12,616 (R5), and the nominal skew through the hierarchy from 71.0 to 102.9 ps at SS.
+     - minor
+     - Not fixed in release 1.3, which must not worsen it. The record of where the buffers sit and which sinks give the skew starts the next job.
+     - ``runs/release.rst``, section Hold buffers and skew of release 1.2; hold buffers and skew of the ECO'd top in run R6.
+   * - E1
+     - Read, then clear. A read followed by a separate clear loses the events of the read's cycle and of every beat between the two commands, and a read refused with eight waiting followed by its clear loses the whole interval.
+     - serious
+     - One command, read and clear (opcode 3), answered as a read, restarting the counter at the edge that takes the reply's value from that cycle's own events, and clearing nothing when the read is refused.
+     - Bench case ``clear``: every clearable counter cleared in mid-traffic with events at the clear's edge, reads just ahead and behind, a clear refused behind eight waiting reads, and the sums checked against the model's uncleared counts.
+   * - E2
+     - Broken equalities. A clear of ``BLK_DELIVERED`` or ``BLK_FINISHED`` while a finished block waits for the link leaves them unequal for good, and a clear of ``SAMPLE_WAITS`` between a block's last wait and its first decision beat breaks its bound.
+     - serious
+     - The interface states the equality and the bounds for the sums of read and clear values and present counts.
+     - Bench cases ``status`` and ``reset`` with read and clears whose sums are checked, and case ``clear``.
+   * - E3
+     - Alignment upset. The front end takes differences of ``SYNDROME_FAILS`` once a frame, so a host clear between two of its reads gives a difference of about 60,000 and sends it off an aligned frame start.
+     - serious
+     - ``SYNDROME_FAILS`` is not clearable, nor are ``TURNAROUND_MAX`` and ``PORT_ERRORS``, the fault indicator. Opcode 3 to them is answered as a read, clears nothing and counts in ``CFG_ERRORS``.
+     - Bench case ``clear``: opcode 3 to 0x34, 0x36, 0x3D and a tap register, each answered, the counter not cleared, and ``CFG_ERRORS`` counted.

@@ -149,3 +149,18 @@ eco-checks:
 	done; \
 	exit $$status
 equivalence-zigzag_teq_eco: $(ECO_DIR)/design.json
+
+# pictures of the ECO'd top: routed, and the window around the new cells
+$(eval $(call stamp,$(ECO_TOP)/routed_picture.stamp,$(ECO_TOP)/final.def $(PART)/teq_partition.lef flow/picture.tcl,routed picture))
+$(BUILD)/zigzag_teq_eco_routed.png: $(ECO_TOP)/routed_picture.stamp
+	DEF=$(ECO_TOP)/final.def LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ HIDDEN_LAYERS="$(ROUTED_HIDDEN)" PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_TOP)/routed_picture.log 2>&1
+
+$(eval $(call stamp,$(ECO_TOP)/eco_picture.stamp,$(ECO_TOP)/2_route.def $(ECO_TOP)/2_route.cells flow/picture_eco.py,eco picture))
+$(BUILD)/zigzag_teq_eco_cells.png: $(ECO_TOP)/eco_picture.stamp
+	DEF=$(ECO_TOP)/2_route.def NEW_CELLS=$(ECO_TOP)/2_route.cells LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" OUT=$@ \
+	  PICTURE_WIDTH=1000 $(PYTHON_EXE) flow/picture_eco.py > $(ECO_TOP)/eco_picture.log 2>&1
+$(ECO_TOP)/2_route.cells: $(ECO_TOP)/2_route.odb
+
+.PHONY: eco-pictures
+eco-pictures: $(BUILD)/zigzag_teq_eco_routed.png $(BUILD)/zigzag_teq_eco_cells.png

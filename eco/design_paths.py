@@ -18,5 +18,9 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
+
+# the bench runs from the project's root, so it is told where the patched
+# cases lie
+bench["plusargs"] = [f"{entry} +cases={moved('tests/cases')}" for entry in bench["plusargs"]]
 json.dump(design, sys.stdout, indent=2)
 print()

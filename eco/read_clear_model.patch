@@ -1,5 +1,5 @@
 diff --git a/model/gen_bench.py b/model/gen_bench.py
-index 069c1cf..efec04e 100644
+index 069c1cf..0a0f6e5 100644
 --- a/model/gen_bench.py
 +++ b/model/gen_bench.py
 @@ -36,6 +36,16 @@ ADAPTER_EXACT_ROUNDS = 2
@@ -219,7 +219,7 @@ index 069c1cf..efec04e 100644
                  "a burst of nine is not in any case: whether the ninth finds eight waiting",
                  "depends on when the design sends the first replies"]
      return write_case(out, "status", stim, comments)
-@@ -931,10 +999,155 @@ def case_noisy(out, rng):
+@@ -931,10 +999,156 @@ def case_noisy(out, rng):
      return write_case(out, "noisy", stim, comments)
  
  
@@ -359,7 +359,8 @@ index 069c1cf..efec04e 100644
 +    model = link.run(stim.events)
 +    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
 +    stim.idle(READ_GAP)
-+    status_reads(stim, ("FRAMES", "CFG_ERRORS", "BLK_DELIVERED"))
++    status_reads(stim, ("FRAMES", "CFG_ERRORS"))
++    stim.read(STATUS["BLK_DELIVERED"], check=("G", "delivered"))
 +    stim.end(4000)
 +    comments = ["clear: read and clears of every clearable counter while blocks stream,",
 +                "mostly in runs after a plain read, so that each reply after the first",

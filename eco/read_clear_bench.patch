@@ -1,5 +1,5 @@
 diff --git a/tb/zigzag_tb.sv b/tb/zigzag_tb.sv
-index 75e8890..c774cb0 100644
+index 75e8890..1f96dc6 100644
 --- a/tb/zigzag_tb.sv
 +++ b/tb/zigzag_tb.sv
 @@ -45,6 +45,7 @@ module zigzag_tb;
@@ -15,7 +15,7 @@ index 75e8890..c774cb0 100644
    logic [31:0] word_expected[$];
  
 -  // expected replies, by kind: exact, any, range, unchanged, adapter
-+  // expected replies, by kind: exact, any, range, unchanged, adapter, step, sum, same sum, link count
++  // expected replies, by kind: exact, any, range, unchanged, adapter, step, sum, same sum, link count, earlier sum
    int          reply_address[$];
    int          reply_value[$];
    int          reply_high[$];
@@ -24,19 +24,20 @@ index 75e8890..c774cb0 100644
    int          reply_blocks_before[$];
    int          reply_got[$];
  
-@@ -98,6 +100,11 @@ module zigzag_tb;
+@@ -98,6 +100,12 @@ module zigzag_tb;
    bit [7:0] started_partitions;
    int  finished_floor[$];
    int  wait_floor[$];
 +  int  cleared_sum[int];
 +  int  total_seen[int];
++  int  segment_total[int];
 +  int  segment_delivered;
 +  int  segment_dropped;
 +  bit  block_begun;
    int  silence;
    int  waited;
    int  tail_left;
-@@ -114,6 +121,17 @@ module zigzag_tb;
+@@ -114,6 +122,17 @@ module zigzag_tb;
    int     reply_seen[int];
    int     segment_seen[int];
  
@@ -54,7 +55,7 @@ index 75e8890..c774cb0 100644
    task automatic mismatch(input string text);
      errors++;
  `ifdef VERILATOR
-@@ -157,7 +175,7 @@ module zigzag_tb;
+@@ -157,7 +176,7 @@ module zigzag_tb;
          fields = $sscanf(line, "%s %d %h", tag, count, word);
          if (fields != 3 || count > 3)
            give_up({"bad stimulus line: ", line});
@@ -63,7 +64,7 @@ index 75e8890..c774cb0 100644
          fields = $sscanf(line, "%s %d", tag, count);
          if (fields != 2 || count < 0)
            give_up({"bad stimulus line: ", line});
-@@ -181,9 +199,11 @@ module zigzag_tb;
+@@ -181,9 +200,11 @@ module zigzag_tb;
      segment_reply_start.push_back(reply_address.size());
    endtask
  
@@ -76,7 +77,7 @@ index 75e8890..c774cb0 100644
      reply_value.push_back(value);
      reply_high.push_back(high);
      reply_blocks_before.push_back(blocks_before);
-@@ -271,15 +291,33 @@ module zigzag_tb;
+@@ -271,15 +292,36 @@ module zigzag_tb;
          block_first_word.push_back(word_expected.size());
          block_erased.push_back(1'b0);
          words_due = mode == "E" ? erased_beats : 4 * cwords;
@@ -100,21 +101,24 @@ index 75e8890..c774cb0 100644
 +        if (words_in(line) != 4 || $sscanf(line, "%s %h %h %h", tag, address, number, limit) != 4)
 +          give_up({"bad expectation line: ", line});
 +        add_reply(address, tag == "C" ? "r" : tag == "H" ? "h" : "z", number, limit, block_number.size(), tag != "Z");
-+      end else if (tag == "Y" || tag == "G") begin
++      end else if (tag == "Y" || tag == "G" || tag == "V") begin
 +        address = 0;
 +        number = 0;
 +        value = "";
 +        if (tag == "Y")
 +          fields = $sscanf(line, "%s %h %h", tag, address, number);
++        else if (tag == "V")
++          fields = $sscanf(line, "%s %h %d", tag, address, number);
 +        else
 +          fields = $sscanf(line, "%s %h %s", tag, address, value);
 +        if (words_in(line) != 3 || fields != 3 || (tag == "G" && value != "delivered" && value != "dropped"))
 +          give_up({"bad expectation line: ", line});
-+        add_reply(address, tag == "Y" ? "y" : "g", tag == "Y" ? number : value == "dropped", 0, block_number.size());
++        add_reply(address, tag == "Y" ? "y" : tag == "V" ? "v" : "g", tag == "G" ? value == "dropped" : number, 0,
++                  block_number.size());
        end else if (tag == "N" || tag == "A") begin
          address = 0;
          number = 0;
-@@ -320,6 +358,7 @@ module zigzag_tb;
+@@ -320,6 +362,7 @@ module zigzag_tb;
        wait_floor.push_back($countones(started_partitions));
    endtask
  
@@ -122,7 +126,7 @@ index 75e8890..c774cb0 100644
    task automatic check_floor(input int address, input int value);
      int floor;
      if (address == BLK_FINISHED || address == SAMPLE_WAITS) begin
-@@ -344,12 +383,18 @@ module zigzag_tb;
+@@ -344,12 +387,18 @@ module zigzag_tb;
    endtask
  
    task automatic apply();
@@ -142,7 +146,7 @@ index 75e8890..c774cb0 100644
          if (stim_now == "E") begin
            stim_done = 1'b1;
            wait_limit = stim_count[stim_line];
-@@ -366,8 +411,14 @@ module zigzag_tb;
+@@ -366,8 +415,14 @@ module zigzag_tb;
        smp_valid = 1'b1;
        smp_type = stim_count[stim_line - 1];
        smp_data = stim_word[stim_line - 1];
@@ -158,7 +162,7 @@ index 75e8890..c774cb0 100644
      end else if (stim_now == "R") begin
        rst_n = 1'b0;
      end
-@@ -441,6 +492,11 @@ module zigzag_tb;
+@@ -441,6 +496,11 @@ module zigzag_tb;
      finished_floor.delete();
      wait_floor.delete();
      segment_seen.delete();
@@ -170,7 +174,7 @@ index 75e8890..c774cb0 100644
      silence = 0;
    endtask
  
-@@ -462,6 +518,10 @@ module zigzag_tb;
+@@ -462,6 +522,11 @@ module zigzag_tb;
        "r":     return $sformatf("%04h to %04h", reply_value[index], reply_high[index]);
        "u":     return "the previous reply from this address";
        "a":     return $sformatf("the tap of accumulator %04h %0d a report", reply_value[index] & 'h3fff, reply_high[index]);
@@ -178,10 +182,11 @@ index 75e8890..c774cb0 100644
 +      "z":     return $sformatf("a sum with the cleared values from %04h to %04h", reply_value[index], reply_high[index]);
 +      "y":     return $sformatf("a sum with the cleared values equal to that of address %02h", reply_value[index]);
 +      "g":     return $sformatf("a sum with the cleared values equal to the %s blocks", reply_value[index] ? "dropped" : "delivered");
++      "v":     return $sformatf("the last sum of this address in segment %0d", reply_value[index]);
        default: return $sformatf("%04h", reply_value[index]);
      endcase
    endfunction
-@@ -469,7 +529,9 @@ module zigzag_tb;
+@@ -469,7 +534,9 @@ module zigzag_tb;
    task automatic take_reply();
      int address;
      int value;
@@ -191,7 +196,7 @@ index 75e8890..c774cb0 100644
      address = dec_data[21:16];
      value = dec_data[15:0];
      if (beat_in_block != 0)
-@@ -478,23 +540,58 @@ module zigzag_tb;
+@@ -478,23 +545,61 @@ module zigzag_tb;
        mismatch($sformatf("reply %08h with no reply expected", dec_data));
        return;
      end
@@ -202,6 +207,8 @@ index 75e8890..c774cb0 100644
 +                  value - segment_seen[address] <= reply_high[reply_next];
 +      "z": good = total >= reply_value[reply_next] && total <= reply_high[reply_next];
 +      "y": good = total_seen.exists(reply_value[reply_next]) && total == total_seen[reply_value[reply_next]];
++      "v": good = segment_total.exists(64 * reply_value[reply_next] + address) &&
++                  total == segment_total[64 * reply_value[reply_next] + address];
 +      "g": begin
 +        good = total == (reply_value[reply_next] ? segment_dropped : segment_delivered);
 +        if (block_next < reply_blocks_before[reply_next] || beat_in_block != 0)
@@ -249,10 +256,11 @@ index 75e8890..c774cb0 100644
 +    if (reply_clear[reply_next])
 +      cleared_sum[address] = total;
 +    total_seen[address] = total;
++    segment_total[64 * segment + address] = total;
      reply_seen[address] = value;
      segment_seen[address] = value;
      reply_next++;
-@@ -517,6 +614,7 @@ module zigzag_tb;
+@@ -517,6 +622,7 @@ module zigzag_tb;
        block_erased[index] = erased;
        symbol_errors = 0;
        if (!erased) begin
@@ -260,7 +268,7 @@ index 75e8890..c774cb0 100644
          started_blocks++;
          started_partitions[block_number[index] % 8] = 1'b1;
        end
-@@ -554,6 +652,10 @@ module zigzag_tb;
+@@ -554,6 +660,10 @@ module zigzag_tb;
          blocks_erased++;
        else
          blocks_delivered++;
@@ -271,7 +279,7 @@ index 75e8890..c774cb0 100644
        beat_in_block = 0;
        block_next++;
        settle_drop_checks();
-@@ -562,6 +664,7 @@ module zigzag_tb;
+@@ -562,6 +672,7 @@ module zigzag_tb;
  
    // beats up to the eighth low edge of a reset still belong to the segment before it
    task automatic observe();
@@ -279,7 +287,7 @@ index 75e8890..c774cb0 100644
      if (low_edges == 1)
        reset_pending = 1'b1;
      if (low_edges >= RESET_ACTS || (reset_pending && low_edges == 0)) begin
-@@ -635,10 +738,17 @@ module zigzag_tb;
+@@ -635,10 +746,17 @@ module zigzag_tb;
      last_decision = -1;
      blocks_delivered = 0;
      blocks_erased = 0;
@@ -297,7 +305,7 @@ index 75e8890..c774cb0 100644
      period_ns = 0.888;
      void'($value$plusargs("period_ns=%f", period_ns));
  
-@@ -649,8 +759,8 @@ module zigzag_tb;
+@@ -649,8 +767,8 @@ module zigzag_tb;
      stim_kind.push_back("I");
      stim_count.push_back(START_IDLE);
      stim_word.push_back('0);
@@ -308,7 +316,7 @@ index 75e8890..c774cb0 100644
      for (int line = 0; line < stim_kind.size(); line++)
        if (stim_kind[line] == "E")
          wait_limit = stim_count[line];
-@@ -698,6 +808,9 @@ module zigzag_tb;
+@@ -698,6 +816,9 @@ module zigzag_tb;
  
      $display("%0d blocks delivered, %0d erased, %0d net symbols, %0d cycles", blocks_delivered, blocks_erased, net_symbols, cycle);
      $display("FIGURE cycles %0d", cycle);
@@ -319,7 +327,7 @@ index 75e8890..c774cb0 100644
      // pipeline's fill and drain
      if (test == "workload") begin
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index d23fe30..56312a2 100644
+index d23fe30..74e2566 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -13,8 +13,9 @@ NAME.stim, applied in order, one clock cycle per B or I cycle:
@@ -333,7 +341,7 @@ index d23fe30..56312a2 100644
  
  NAME.exp, the decision link in order:
  - `K k c m [n]` : block number k (counted from 0 in link order since the last reset, across frames), with c codewords (1..4), and mode m: `D` must be delivered, `E` must be erased, `A` delivered or erased (a drop that depends on timing). n is the number of erased beats (dec_type 2, dec_data 0) if the block is not delivered, the number of its net beats (frame beats 4Cj+1 to 4Cj+4C of block j) that arrived; it is given on every E and A line, and taken as 4c when absent. A block with n = 0 (aborted after its first beat) has no K line but keeps its block number. After a D or A line exactly 4c `d` lines follow, after an E line exactly n:
-@@ -24,7 +25,15 @@ NAME.exp, the decision link in order:
+@@ -24,7 +25,16 @@ NAME.exp, the decision link in order:
  - `N aa llll hhhh` : a status reply from address aa whose value lies from llll to hhhh (4 hex digits each), both included.
  - `U aa` : a status reply from address aa equal to the previous reply from that address since the last reset.
  - `A aa cccc s` : a status reply from a `TAPk` address aa, whose value is bits 13:6 of the accumulator cccc (4 hex digits, 14-bit two's complement) after it was moved by s (signed decimal) for every applied report and saturated to 14 bits. The number of applied reports is the value of the latest `LMS_UPDATES` (0x39) reply since the last reset. It is used only where every report since the tap write has one sign pattern, so that the order in which the adapter applies them does not matter.
@@ -343,9 +351,10 @@ index d23fe30..56312a2 100644
 +- `Z aa llll hhhh` : a reply to a plain read of aa whose value plus the cleared sum of aa lies from llll to hhhh. This is the count that the counter would hold with no clears (Zigzag-TEQ interface, section "Read and clear"), modulo 2^16.
 +- `Y aa bb` : a reply to a plain read of aa whose value plus the cleared sum of aa equals that of the latest reply from bb.
 +- `G aa delivered` or `G aa dropped` : a reply to a plain read of aa whose value plus the cleared sum of aa equals the number of blocks delivered, or of mode A blocks erased, since the last reset. Every block listed ahead of the line must have left before the reply.
++- `V aa k` : a reply to a plain read of aa whose value plus the cleared sum of aa equals that of the last reply from aa in segment k (segments are counted from 0 and begin at each X). It is used where the beats since a reset repeat those of segment k with plain reads in place of read and clears, so the design's timing repeats too, and a counter whose value depends on timing must then read the sum of segment k.
 +- The cleared sums start from 0 at every reset. The lower bounds that the bench puts on BLK_FINISHED and SAMPLE_WAITS replies, and the count of erased mode A blocks that it compares with BLK_DROPPED replies, apply to the value plus the cleared sum, for plain reads and for read and clears.
 +- A read and clear with no reply line is one that the generator knows to find eight reads waiting, so it is not answered.
-+- S, N, U, A, C, H, Z, Y and G lines are all replies and are checked in order among replies.
++- S, N, U, A, C, H, Z, Y, G and V lines are all replies and are checked in order among replies.
 +- After a read and clear, a plain read or another read and clear of the same counter in the next cycle returns the count that the counter added at the edge of the clear. The bench prints for each counter how many such edges it measured and how many had events (`clear edges of aa`), which shows whether a case reaches events in the clear's own cycle.
  - `X` : a reset in the stimulus (at the matching `R` line). Output for blocks before X may stop at any beat (a block cut by the reset may be incomplete), and after the reset the bench expects the blocks and replies listed after X, numbered again from 0.
  - `F name value` : the model's expected figure (for example `F net_symbols 14336`), informational.

@@ -1,11 +1,12 @@
 diff --git a/model/gen_bench.py b/model/gen_bench.py
-index 069c1cf..0a0f6e5 100644
+index 069c1cf..781dfa0 100644
 --- a/model/gen_bench.py
 +++ b/model/gen_bench.py
-@@ -36,6 +36,16 @@ ADAPTER_EXACT_ROUNDS = 2
+@@ -36,6 +36,17 @@ ADAPTER_EXACT_ROUNDS = 2
  ADAPTER_EXACT_CHOICE = 4
  ADAPTER_ERROR_LIMIT = 4
  READ_GROUP = 8
++START_IDLE = 10
 +CLEAR_FRAMES = 6
 +CLEAR_SHORT_FRAMES = 14
 +# the short blocks' runs begin at the third frame, where the waits for priors
@@ -19,7 +20,7 @@ index 069c1cf..0a0f6e5 100644
  READ_GAP = 60
  IGNORED_MASK = ((1 << 128) - 1) & ~(0xF | (0x3F << 8) | (0xFFFF << 16))
  
-@@ -63,6 +73,7 @@ class Stim:
+@@ -63,6 +74,7 @@ class Stim:
          self.shadow = {CTRL: 0x000D, FRAME_BLOCKS: 8}
          self.accept_from = 0
          self.checks = []
@@ -27,7 +28,7 @@ index 069c1cf..0a0f6e5 100644
  
      def comment(self, text):
          self.lines.append("# " + text)
-@@ -85,16 +96,18 @@ class Stim:
+@@ -85,16 +97,18 @@ class Stim:
          count, period = self.pace
          return ((cycle + 1) * count) // period - (cycle * count) // period == 1
  
@@ -48,7 +49,7 @@ index 069c1cf..0a0f6e5 100644
          self.accept_from = self.cycle + count + link.IGNORED_AFTER_RESET
          self.lines.append("R %d" % count)
          self.events.append((self.cycle, "R", (count,)))
-@@ -121,6 +134,21 @@ class Stim:
+@@ -121,6 +135,21 @@ class Stim:
          if self.cycle - 1 >= self.accept_from:
              self.checks.append(check)
  
@@ -70,7 +71,7 @@ index 069c1cf..0a0f6e5 100644
      def read_groups(self, reads):
          """reads of (address, check) in groups that never find eight waiting,
          assuming that a reply leaves within the gap when no block streams"""
-@@ -178,13 +206,23 @@ def transmitted_beats(symbols, cwords):
+@@ -178,13 +207,25 @@ def transmitted_beats(symbols, cwords):
      return beats
  
  
@@ -92,12 +93,14 @@ index 069c1cf..0a0f6e5 100644
 +        return "%s %02x %04x %04x" % (check[0], address, check[1], check[2])
 +    if check[0] == "Y":
 +        return "Y %02x %02x" % (address, check[1])
++    if check[0] == "V":
++        return "V %02x %d" % (address, check[1])
 +    if check[0] == "G":
 +        return "G %02x %s" % (address, check[1])
      if check[0] == "U":
          return "U %02x" % address
      if check[0] == "S":
-@@ -192,6 +230,18 @@ def reply_line(address, value, check):
+@@ -192,6 +233,18 @@ def reply_line(address, value, check):
      return "A %02x %04x %d" % (address, check[1] & 0x3FFF, check[2])
  
  
@@ -116,7 +119,7 @@ index 069c1cf..0a0f6e5 100644
  def expected_lines(model, stim, comments, allowance=None):
      lines = [HEADER] + ["# " + c for c in comments]
      counts = {"D": 0, "A": 0, "E": 0, "T": 0, "erased_beats": 0}
-@@ -200,7 +250,10 @@ def expected_lines(model, stim, comments, allowance=None):
+@@ -200,7 +253,10 @@ def expected_lines(model, stim, comments, allowance=None):
          if item[0] == "X":
              lines.append("X")
          elif item[0] == "S":
@@ -128,7 +131,7 @@ index 069c1cf..0a0f6e5 100644
              replies += 1
          else:
              b = item[1]
-@@ -443,8 +496,9 @@ def case_reset(out, rng):
+@@ -443,8 +499,9 @@ def case_reset(out, rng):
      for _ in range(RESET_FRAMES):
          stim.frame(4, 8)
      stim.comment("reset at the minimum length in the middle of a frame, with blocks in")
@@ -140,7 +143,7 @@ index 069c1cf..0a0f6e5 100644
      stim.pace = None
      stim.reset(8)
      stim.comment("cycles 0 to 5 after reset: a frame start and a CTRL write, both ignored")
-@@ -460,7 +514,8 @@ def case_reset(out, rng):
+@@ -460,7 +517,8 @@ def case_reset(out, rng):
      stim.idle(40)
      stim.pace = WORKLOAD_PACE
      for _ in range(RESET_FRAMES - 1):
@@ -150,7 +153,7 @@ index 069c1cf..0a0f6e5 100644
      stim.frame(4, 8, cut=70)
      stim.pace = None
      stim.reset(8)
-@@ -469,12 +524,18 @@ def case_reset(out, rng):
+@@ -469,12 +527,18 @@ def case_reset(out, rng):
      stim.beat(0, stim.samples_word())
      stim.read(STATUS["STRAY_BEATS"])
      status_reads(stim, ("BLK_FINISHED", "SAMPLE_WAITS"))
@@ -170,7 +173,7 @@ index 069c1cf..0a0f6e5 100644
      stim.pace = None
      model = link.run(stim.events)
      stim.idle_until(last_delivery(model) + link.SETTLE + 1)
-@@ -482,7 +543,8 @@ def case_reset(out, rng):
+@@ -482,7 +546,8 @@ def case_reset(out, rng):
                          "SAMPLE_WAITS", "PORT_ERRORS"))
      stim.end(3000)
      comments = ["reset: two resets of 8 cycles in mid-traffic, beats in the ignored window",
@@ -180,7 +183,7 @@ index 069c1cf..0a0f6e5 100644
      return write_case(out, "reset", stim, comments)
  
  
-@@ -589,11 +651,13 @@ def case_status(out, rng):
+@@ -589,11 +654,13 @@ def case_status(out, rng):
      plan = [
          {5: lambda: stim.read(CTRL, junk=True), 30: lambda: stim.read(TAP + 7, junk=True)},
          {2: lambda: stim.write(TAP + 7, (taps[7] & 0xFF) | 0xA500, junk=True),
@@ -197,7 +200,7 @@ index 069c1cf..0a0f6e5 100644
           12: lambda: stim.beat(2, 0xF | (0x30 << 8) | stim.junk()),
           20: lambda: stim.write(STATUS["BLK_DELIVERED"], 0x1111),
           24: lambda: stim.write(0x05, 0x2222),
-@@ -604,7 +668,10 @@ def case_status(out, rng):
+@@ -604,7 +671,10 @@ def case_status(out, rng):
           9: lambda: stim.read(0x3E), 10: lambda: stim.read(0x2F)},
          {1: lambda: stim.read(STATUS["CFG_ERRORS"]), 2: lambda: stim.read(STATUS["STRAY_BEATS"]),
           3: lambda: stim.read(STATUS["PASS2_STALLS"]), 4: lambda: stim.read(STATUS["SAMPLE_WAITS"]),
@@ -209,7 +212,7 @@ index 069c1cf..0a0f6e5 100644
      ]
      for inserts in plan:
          stim.frame(4, 4, inserts=inserts)
-@@ -632,7 +699,8 @@ def case_status(out, rng):
+@@ -632,7 +702,8 @@ def case_status(out, rng):
      stim.end(3000)
      comments = ["status: reads while blocks stream, register and unmapped reads, invalid",
                  "opcodes, writes to read-only and unmapped addresses, a burst of eight reads,",
@@ -219,7 +222,7 @@ index 069c1cf..0a0f6e5 100644
                  "a burst of nine is not in any case: whether the ninth finds eight waiting",
                  "depends on when the design sends the first replies"]
      return write_case(out, "status", stim, comments)
-@@ -931,10 +999,156 @@ def case_noisy(out, rng):
+@@ -931,10 +1002,190 @@ def case_noisy(out, rng):
      return write_case(out, "noisy", stim, comments)
  
  
@@ -260,6 +263,28 @@ index 069c1cf..0a0f6e5 100644
 +            stim.idle(READ_GAP)
 +        for address in group:
 +            stim.read(address, check=bounds.get(address))
++
++
++def twin(stim, lines, segment, finals):
++    """the stimulus lines again after a reset, with plain reads in place of
++    read and clears. The design's timing after a reset follows from the beats
++    alone, so the last finals reads, whose sums were checked in the given
++    segment, must now read those sums"""
++    reads = [i for i, line in enumerate(lines) if line.startswith("B 2 ") and int(line.split()[2], 16) & 0xE == 2]
++    for index, line in enumerate(lines):
++        fields = line.split()
++        if fields[0] == "I":
++            stim.idle(int(fields[1]))
++        elif fields[0] == "R":
++            stim.reset(int(fields[1]))
++        elif fields[0] == "B" and index in reads:
++            data = int(fields[2], 16)
++            address = (data >> 8) & 0x3F
++            # the configuration errors differ, because the twin's reads are no errors
++            final = index in reads[-finals:] and address != STATUS["CFG_ERRORS"]
++            stim.read(address, check=("V", segment) if final else None)
++        elif fields[0] == "B":
++            stim.beat(int(fields[1]), int(fields[2], 16))
 +
 +
 +def case_clear(out, rng):
@@ -306,14 +331,16 @@ index 069c1cf..0a0f6e5 100644
 +    stim.pace = None
 +    model = link.run(stim.events)
 +    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
-+    start = 0
++    start = -START_IDLE
 +    # an aborted block never reaches pass one, so it sends no report
 +    reports = link.reports_applied(model, skip_aborted=True)
 +    clear_sums(stim, model, start, {STATUS["LMS_UPDATES"]: ("Z", reports, reports)})
++    first = [line for line in stim.lines if not line.startswith("#")]
 +
 +    stim.comment("reset; a read and clear in the first accepted cycle, after a stray beat")
 +    stim.comment("in the last ignored one")
 +    stim.idle(100)
++    since = len(stim.lines)
 +    stim.reset(8)
 +    start = stim.cycle
 +    stim.idle(link.IGNORED_AFTER_RESET - 1)
@@ -343,6 +370,16 @@ index 069c1cf..0a0f6e5 100644
 +                                    STATUS["BLK_DROPPED"]: ("G", "dropped"),
 +                                    STATUS["BLK_FINISHED"]: ("Y", STATUS["BLK_DELIVERED"]),
 +                                    STATUS["LMS_UPDATES"]: ("Z", 0, 0)})
++    second = [line for line in stim.lines[since:] if not line.startswith("#")]
++
++    stim.comment("both segments again after a reset each, with plain reads in place of the")
++    stim.comment("read and clears: the final reads must give the sums of the first time")
++    stim.idle(100)
++    stim.reset(8)
++    stim.idle(START_IDLE)
++    twin(stim, first, 0, len(link.CLEARABLE))
++    stim.idle(100)
++    twin(stim, second, 1, len(link.CLEARABLE))
 +
 +    stim.comment("eight reads wait while a delivered block of 4 codewords is on the")
 +    stim.comment("decision link, because replies wait for its last beat, so the read and")

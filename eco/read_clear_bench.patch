@@ -327,7 +327,7 @@ index 75e8890..1f96dc6 100644
      // pipeline's fill and drain
      if (test == "workload") begin
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index d23fe30..74e2566 100644
+index d23fe30..de1b8c3 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -13,8 +13,9 @@ NAME.stim, applied in order, one clock cycle per B or I cycle:
@@ -353,7 +353,7 @@ index d23fe30..74e2566 100644
 +- `G aa delivered` or `G aa dropped` : a reply to a plain read of aa whose value plus the cleared sum of aa equals the number of blocks delivered, or of mode A blocks erased, since the last reset. Every block listed ahead of the line must have left before the reply.
 +- `V aa k` : a reply to a plain read of aa whose value plus the cleared sum of aa equals that of the last reply from aa in segment k (segments are counted from 0 and begin at each X). It is used where the beats since a reset repeat those of segment k with plain reads in place of read and clears, so the design's timing repeats too, and a counter whose value depends on timing must then read the sum of segment k.
 +- The cleared sums start from 0 at every reset. The lower bounds that the bench puts on BLK_FINISHED and SAMPLE_WAITS replies, and the count of erased mode A blocks that it compares with BLK_DROPPED replies, apply to the value plus the cleared sum, for plain reads and for read and clears.
-+- A read and clear with no reply line is one that the generator knows to find eight reads waiting, so it is not answered.
++- A read and clear with no reply line is one that the generator knows to find eight reads waiting, so it is not answered. It must not be of BLK_FINISHED or SAMPLE_WAITS, because the bench pairs each read of those with its reply in order to apply its floor.
 +- S, N, U, A, C, H, Z, Y, G and V lines are all replies and are checked in order among replies.
 +- After a read and clear, a plain read or another read and clear of the same counter in the next cycle returns the count that the counter added at the edge of the clear. The bench prints for each counter how many such edges it measured and how many had events (`clear edges of aa`), which shows whether a case reaches events in the clear's own cycle.
  - `X` : a reset in the stimulus (at the matching `R` line). Output for blocks before X may stop at any beat (a block cut by the reset may be incomplete), and after the reset the bench expects the blocks and replies listed after X, numbered again from 0.

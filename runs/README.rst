@@ -246,6 +246,15 @@ repaired.
      -
      -
      - every instance and the top positive, both modes, SS and FF
+   * - E1 to E4 top
+     - not committed, then 6e65b63
+     - ECO of the read and clear command on R5's routed top, detailed routing with the layout tool's extraction (E4 also the sign-off command's frozen, equivalence, RTL, structure, placement, routing, slack and electrical checks)
+     - -225.2 to +10.0
+     - -23,684 to 0
+     - +9.5 (FF)
+     - 29 edges over after the incremental global route, all with free tracks
+     - 0
+     - 347 cells added, 0 moved or removed, 642 nets rerouted (E4; ECO record)
 
 Records
 -------
@@ -259,4 +268,5 @@ Records
 - Port budget revision (B1)
 - Partition clock pins and budget views (C1 to C8)
 - Hand-off SDC
-- Releases 1.0 (R3), 1.1 (R4) and 1.2 (R5)
+- ECO of the read and clear command (E1 to E4)
+- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5) and 1.3 (R6)

@@ -69,6 +69,11 @@ All four trials ran on run R5's routed top (commit 1c33538).
      - setup +3.2 ps in the whole design (a decoder path of release 1.2), +10.5 ps on the change's least path; hold +32.8 ps on it; 347 cells added
      - taken into the flow as ``flow/eco_place.tcl`` and ``flow/eco_route.tcl``
 
+The sign-off command's slack group on E4 gives +10.0 ps setup at SS, on a
+path of the inner decoder that had +11.5 ps in R5, and +9.5 ps hold at FF
+(+8.6 ps in R5). Its structure, equivalence and RTL checks pass, the last
+with 190 of 39,707 compare points on random simulation (189 in R5).
+
 The slack in E2 and E3 comes from the clock as much as from the logic. The
 unit's input registers sit on a leaf at 600 ps insertion at SS, the
 counters on leaves at 498 to 501 ps, and the input registers' outputs already

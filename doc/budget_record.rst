@@ -555,3 +555,105 @@ Every figure is positive. The least port setup slack is 79.3 ps at
 ``u_part3`` (functional, SS) and the least port hold slack 54.2 ps at
 ``u_part0`` (FF); the whole run's worst paths lie inside the top (+11.5
 ps setup at SS, +5.4 ps hold at FF).
+
+Release 1.3: the ECO'd top
+--------------------------
+
+Release 1.3 changes only the top's status unit, by an ECO on R5's routed
+top (ECO record). The partition, the set and the top's clock tree are
+release 1.2's, and the top's new cells sit in the spine beside the status
+unit's registers. Run R6 (``make signoff`` from a clean checkout of commit
+d36db25) measured the ECO'd top with the partition in all eight places.
+
+Flat timing, in slack in picoseconds (``make eco-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 175.8 / 107.5
+     - 273.2 / 54.2
+     - 4761.4 / 107.5
+     - 4829.2 / 54.2
+   * - ``u_part1``
+     - 137.3 / 110.9
+     - 231.0 / 60.1
+     - 4693.3 / 110.9
+     - 4787.0 / 60.1
+   * - ``u_part2``
+     - 163.9 / 114.4
+     - 286.3 / 58.8
+     - 4788.4 / 114.4
+     - 4842.3 / 58.8
+   * - ``u_part3``
+     - 80.5 / 112.7
+     - 192.1 / 59.1
+     - 4636.5 / 112.7
+     - 4748.1 / 59.1
+   * - ``u_part4``
+     - 181.6 / 179.0
+     - 277.8 / 96.7
+     - 4767.8 / 179.0
+     - 4833.8 / 96.7
+   * - ``u_part5``
+     - 139.3 / 194.9
+     - 234.1 / 92.6
+     - 4695.3 / 194.9
+     - 4790.1 / 92.6
+   * - ``u_part6``
+     - 165.4 / 149.6
+     - 283.3 / 80.9
+     - 4776.5 / 149.6
+     - 4839.3 / 80.9
+   * - ``u_part7``
+     - 86.0 / 156.8
+     - 173.8 / 86.3
+     - 3730.8 / 156.8
+     - 3818.6 / 86.3
+   * - whole run
+     - 9.9 / 23.1
+     - 173.8 / 5.7
+     - 461.2 / 23.1
+     - 629.8 / 5.7
+
+Every figure is positive. The least port setup slack is 80.5 ps at
+``u_part3`` (functional, SS; 79.3 ps in R5) and the least port hold slack
+54.2 ps at ``u_part0`` (FF, as R5). Every instance's port slack lies within
+5.4 ps of R5's, the largest change being ``u_part7``'s setup at FF (173.8
+against 179.2 ps). The whole run's worst paths lie inside the top (+9.9 ps
+setup at SS, +5.7 ps hold at FF).
+
+The port budget check (``make eco-port-budget``,
+``runs/excerpts/port_budget_check_r6.txt``) keeps every share and least
+delay that R5 kept, the least delays within 0.7 ps and the shares within
+0.2 points of R5's figures. It misses the same
+four items: the ``scan_out`` least delay (-29.2 ps against -7 ps, as R5) and
+the ``clk`` bracket's late edge, which the ECO'd top's extraction places 2.0
+to 2.4 ps later than R5's at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` arrival
+     - Revised set
+     - R5
+     - R6
+   * - SS
+     - 305 to 360 ps
+     - 317.1 to 365.8 ps
+     - 317.2 to 368.2 ps
+   * - TT
+     - 240 to 285 ps
+     - 247.9 to 287.2 ps
+     - 248.2 to 289.3 ps
+   * - FF
+     - 205 to 240 ps
+     - 208.8 to 242.3 ps
+     - 209.2 to 244.3 ps
+
+The misses stay listed in ``signoff/pending`` (``port_budget``).

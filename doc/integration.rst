@@ -8,7 +8,16 @@ on the left edge and the decision link leaves on the right edge, both at the
 spine's height, and ``clk`` enters at the lower-left corner beside the front
 end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
-to R5 are described in the run table (Runs).
+to R6 are described in the run table (Runs).
+
+Release 1.3 adds the read and clear command to the top's status unit as an
+ECO on release 1.2's routed top (ECO record). The partition, its GDS, LEF
+and Liberty views, the constraint set, and the top's outline, pins,
+placement and clock tree are release 1.2's. The change adds 347 cells in
+free sites of the spine beside the status unit's registers, and no cell of
+release 1.2 moves or goes. The figures of this document are release 1.2's
+(run R5) where release 1.3 leaves them as they were, and run R6's where the
+ECO'd top gives its own.
 
 Placement
 ---------
@@ -258,7 +267,11 @@ Views
 
 ``make handoff`` builds every view below into ``build/handoff`` from the
 flow's final databases and the sign-off runs' parasitics, after ``make
-signoff`` (or the flow and both sign-off runs) has produced them. ``make
+signoff`` (or the flow and both sign-off runs) has produced them. For
+release 1.3, ``make eco-handoff`` builds the same views into
+``build/handoff_eco`` with the ECO'd top's database and sign-off run in
+place of release 1.2's top, and ``make eco-handoff-check`` reads them back;
+``make signoff`` runs both. ``make
 handoff-check`` reads each view back once in the layout tool and fails on a
 warning while a view is read, on a missing or changed file, and on the checks
 listed in the table.

@@ -220,9 +220,12 @@ Surviving mutants
 
 The sign-off command runs the testbench on mutants of the RTL, drawn at each
 level. A partition mutant acts in all eight instances, a top mutant in the one
-instance named. The mutants of the R4 draw below survive every case. Those
-marked open change an output that the interface document specifies, but no
-case reaches them. The others change no specified output, for the reason
+instance named. The mutants below survive every case in the draw of R4,
+which the runs of R5 and R6 repeat at the partition and at the top; R6's
+top draw comes from release 1.3's patched RTL and gives the same eight
+survivors, none of them in the read and clear logic. Those marked open
+change an output that the interface document specifies, but no case
+reaches them. The others change no specified output, for the reason
 given.
 
 .. list-table::

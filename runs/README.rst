@@ -255,6 +255,33 @@ repaired.
      - 29 edges over after the incremental global route, all with free tracks
      - 0
      - 347 cells added, 0 moved or removed, 642 nets rerouted (E4; ECO record)
+   * - R6 partition
+     - d36db25
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - 40,305 cells synthesized, 46,590 placed (as R5)
+   * - R6 top
+     - d36db25
+     - release 1.2's top rebuilt (as R5, not signed off again), the ECO to GDS, whole sign-off run of the ECO'd top: SIGNOFF PASS
+     - +10.0
+     - 0
+     - +9.5 (FF)
+     - 17 edges over after the ECO's incremental global route, all with free tracks
+     - 0
+     - 42,698 cells synthesized (patched RTL), 68,250 placed; 347 added by the ECO
+   * - R6 flat
+     - d36db25
+     - flat timing of both levels, ECO'd top, revised constraint set
+     - +9.9
+     - 0
+     - +5.7 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF
 
 Records
 -------

@@ -36,3 +36,22 @@ zigzag_teq,setup_slack_ns,0.011526
 zigzag_teq,synth_cells,42814
 zigzag_teq,timed_endpoints,55006
 zigzag_teq,wire_length_um,822912
+zigzag_teq_eco,bench_cycles,3740
+zigzag_teq_eco,bench_decoder_idle_cycles,271
+zigzag_teq_eco,bench_net_symbols_per_cycle,6.99
+zigzag_teq_eco,bench_pass2_stall_cycles,112
+zigzag_teq_eco,bench_sample_wait_cycles,224
+zigzag_teq_eco,bench_turnaround_cycles,18
+zigzag_teq_eco,cell_area_um2,10209.8
+zigzag_teq_eco,core_area_um2,31681.8
+zigzag_teq_eco,die_area_um2,159817
+zigzag_teq_eco,excepted_endpoints,4
+zigzag_teq_eco,exceptions,3
+zigzag_teq_eco,hold_slack_ns,0.009505
+zigzag_teq_eco,max_delays_ns,0.888
+zigzag_teq_eco,period_ns,0.888
+zigzag_teq_eco,power_mw,308.973
+zigzag_teq_eco,setup_slack_ns,0.009952
+zigzag_teq_eco,synth_cells,42698
+zigzag_teq_eco,timed_endpoints,55006
+zigzag_teq_eco,wire_length_um,824882

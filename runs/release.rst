@@ -1,6 +1,147 @@
 Releases
 ========
 
+Release 1.3 (R6)
+----------------
+
+Run R6 is ``make signoff`` and then ``make release`` from a clean clone of
+commit d36db25 in the project's work area, with an empty build folder, so
+that the sign-off command's lock check compares the locked files (LOCK PASS
+at both levels). Release 1.3 is release 1.2 with the read and clear command
+made as an ECO on its routed top (ECO record). The frozen flow came out bit
+for bit as in R5: the partition's final DEF and slow view and the top's
+routed database have R5's checksums. ``make signoff`` runs the sign-off
+command on the partition and on the ECO'd top
+(``signoff/zigzag_teq_eco.toml``) and leaves out the whole run of release
+1.2's own top, whose figures are R5's (below). The only change in the
+run's tree is ``runs/signoff.csv``, which the runs' own ``--record``
+writes. ``make signoff`` took 136 minutes, 74 of them in the top's DRC on
+its sampled windows, and ended with an error because the port budget check
+fails on the four items that release 1.2 left (below); every other step
+passed. The landing's checks ran beside its last 35 minutes (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``teq_partition``
+     - ``zigzag_teq`` after the ECO
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - setup slack, functional, SS
+     - +37.4 ps
+     - +10.0 ps (R5 +11.5 ps)
+   * - hold slack, worst corner
+     - +12.7 ps (FF)
+     - +9.5 ps (FF; R5 +8.6 ps)
+   * - static IR drop, VDD / VSS
+     - 0.38% / 0.39%
+     - 1.48% / 1.53%
+   * - mutants caught, all / control
+     - 27 of 30 / 17 of 20
+     - 26 of 30 / 16 of 20, drawn from the patched RTL
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+     - 99.7% / 99.5%
+   * - cells synthesized / placed
+     - 40,305 / 46,590
+     - 42,698 (patched RTL) / 68,250
+   * - ECO: cells added, moved, removed, resized
+     -
+     - 347 (goal at most 574), 0, 0, 0
+   * - ECO: nets rerouted
+     -
+     - 642 (goal at most 821)
+   * - router violations
+     - 0
+     - 0
+   * - RTL against netlist, points on random simulation
+     - 956 of 27,386
+     - 190 of 39,707 (189 in R5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result on R6, the ECO'd top with the partition
+   * - flat timing, both levels, both modes, SS and FF
+     - pass: whole run +9.9 / +23.1 ps (SS) and +173.8 / +5.7 ps (FF),
+       setup / hold; every instance positive, least port slack 80.5 ps
+       setup (``u_part3``) and 54.2 ps hold (``u_part0``) (Budget record,
+       section Release 1.3)
+   * - port budgets against the partition set
+     - fail on the four items of R5, pending: the ``scan_out`` least delay
+       (-29.2 ps against -7 ps, as R5) and the ``clk`` bracket's late edge,
+       now 8.2, 4.3 and 4.3 ps past it at SS, TT and FF (R5: 5.8, 2.2 and
+       2.3); every share and least delay that R5 kept is kept
+       (``runs/excerpts/port_budget_check_r6.txt``)
+   * - no budget newly missed against release 1.2
+     - pass: the 27 budgets kept in R5 are kept (``checks/budget_kept.py``)
+   * - clock insertion and skew through the hierarchy
+     - 600.7 ps and 102.9 ps at SS, 456.9 and 74.6 at TT, 377.5 and 60.0 at
+       FF, 84,496 sinks; pass
+   * - IR drop sum, VDD / VSS
+     - 1.86% / 1.92%; pass
+   * - floorplan and SLVT, ECO'd top before fill
+     - channels 8.208 um, pins, layers and chains as R5, SLVT 11.9% (8,151
+       of 68,250 cells); pass
+   * - floorplan of both levels as placed
+     - as R5 (utilization 64.3%); pass
+   * - four-state reset on the patched RTL
+     - pass, 6,118 cycles
+   * - scan shift, ECO'd top and release 1.2's placed top
+     - pass on both: 10,817 shifts through the 84,408 flops of the eight
+       chains
+   * - equivalence of the final netlists
+     - partition, release 1.2's top, and the ECO'd top against the patched
+       RTL: equivalent
+   * - unit benches
+     - 27 of 27 runs pass
+   * - hand-off views of the ECO'd top and read-back
+     - manifest in ``build/handoff_eco`` (``runs/handoff_manifest_r6.txt``);
+       every view read back and every plain SDC within 1 ps of the own
+       set's port slack; pass
+
+The ECO left release 1.2's padding as it was (design review, row U3): the
+top still holds 12,616 hold buffers, the ECO added none (``make
+hold-buffers`` on the ECO'd top; its 347 cells are the change's logic and
+repair buffers of its own nets), the nominal skew at SS stays 102.9 ps, and
+the input least delays moved by at most 0.7 ps (``rst_n`` 63.7 ps,
+``blk_`` 56.5, ``ext_gnt`` 61.7, ``scan_in`` 56.7 against 57.4 in R5). The
+``clk`` pins' late edges came 2.0 to 2.4 ps later than in R5 at every
+corner, with every early edge kept, so the bracket's misses grew by that
+much. The clock tree is release 1.2's, cell for cell, so the change is in
+the extracted wires around the pin tree; which of the ECO's wires it comes
+from was not traced. Flat timing's port paths moved by at most 5.4 ps
+(``u_part7`` at FF) and stay positive.
+
+The release bars then ran from the same clone, ``make release`` as
+written, with the job counts that the Makefile now fixes (8 at the
+partition, 6 at the top): SIGNOFF PASS at the partition with 29 checks and
+at the ECO'd top with 31, the lock, the frozen check and the comparison
+with ``runs/signoff.csv`` among them, in 86 minutes, 68 of them in the
+top's DRC. No run ran out of memory. Excerpts are in
+``runs/excerpts/release_teq_partition_r6.txt`` and
+``runs/excerpts/release_zigzag_teq_eco_r6.txt``, and the sign-off reports
+of ``make signoff`` in ``runs/excerpts/teq_partition_r6.txt`` and
+``runs/excerpts/zigzag_teq_eco_r6.txt``.
+
+The landing's checks (``make test``, run by ``.ci/run`` from a clean clone
+of commit d36db25 with an empty build folder and an empty home folder)
+passed 32 of 32 steps in 2,166 s, beside the last 35 minutes of R6's
+``make signoff``: the flow of both levels and the ECO through GDS, the
+ECO's bench on the patched sources, its frozen, equivalence and structure
+checks, the layout checks on the ECO'd top, its mutants, flat timing, port
+budget and clock tree among them. The aim of 30 minutes is missed by about
+6 minutes: the sign-off command's layout groups (1,316 s for the ECO'd top)
+and SDC groups (1,641 s for release 1.2's top) are the longest steps. While
+the rehearsal's mutant steps ran beside R6's hand-off step, the kernel
+stopped one yosys process of the sign-off command for memory (11:55); the
+mutant steps still passed, and which run the process belonged to was not
+established.
+
+
 Release 1.2 (R5)
 ----------------
 

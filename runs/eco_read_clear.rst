@@ -85,9 +85,10 @@ cells into fan-outs of 17 to 23.
 A repair of the whole design on global routes also read 215 setup misses,
 most of them the change's own ends, but the rest ends of release 1.2 that
 global routes read up to 30 ps slower than the extracted wires. With the
-start cells held these can't move. ``set_opt_config -close_reachable 1``
-(``tools/eco_hooks.tcl``) lets repair close the change's ends although the
-worst end is one of those.
+start cells held these can't move. A setting of the layout tool's repair,
+which closes every reachable end rather than stopping at the worst one
+(``tools/eco_hooks.tcl``, Tools), lets repair close the change's ends
+although the worst end is one of those.
 
 Bounds
 ------

@@ -259,25 +259,23 @@ include tools/own_checks.mk
 include tools/equivalence.mk
 include tools/unit.mk
 include flow/handoff.mk
-include eco/eco.mk
 include runs/runs.mk
 
-# Every level from a clean build to GDS, release 1.3's ECO on the routed
-# top, then the sign-off command on the partition and on the ECO'd top, the
-# hand-off views read back, and the project's own checks. Release 1.2's own
-# top is built, since the ECO starts from it, but its sign-off run is left
-# out. The job counts keep each run within the machine's 47 GB, which the
-# top's run passed at the default count, one job a core.
+# Every level from a clean build to GDS, the sign-off command on both
+# levels, the hand-off views read back, and the project's own checks. The
+# job counts keep each run within the machine's 47 GB, which the top's run
+# passed at the default count, one job a core.
 PARTITION_SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_JOBS ?= 6
 .PHONY: signoff release test
 # Each whole run writes its figures to runs/signoff.csv, which later runs
 # and the release bars compare with.
-signoff: partition-final top-final eco
+signoff: partition-final top-final
 	@status=0; \
 	signoff run signoff/teq_partition.toml --record -j $(PARTITION_SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/zigzag_teq_eco.toml --record -j $(TOP_SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=1; \
-	for check in eco-checks check-floorplan scanshift equivalence unit; do \
+	signoff run signoff/zigzag_teq.toml --record -j $(TOP_SIGNOFF_JOBS) || status=1; \
+	for check in handoff handoff-check flat-timing port-budget budget-kept clock-bounds clock-tree ir-sum \
+	    check-floorplan fourstate scanshift equivalence unit; do \
 	  $(MAKE) -s $$check || status=1; \
 	done; \
 	exit $$status
@@ -286,9 +284,9 @@ signoff: partition-final top-final eco
 test:
 	tests/check.sh
 
-# the release bars of the partition and the ECO'd top, after make signoff
+# the release bars of both levels, after make signoff
 release:
 	@status=0; \
 	signoff run signoff/teq_partition.toml --release -j $(PARTITION_SIGNOFF_JOBS) --out build/release/teq_partition || status=1; \
-	signoff run signoff/zigzag_teq_eco.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/release/zigzag_teq_eco || status=1; \
+	signoff run signoff/zigzag_teq.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/release/zigzag_teq || status=1; \
 	exit $$status

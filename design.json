@@ -65,7 +65,8 @@
       "+test=lms",
       "+test=coefficients",
       "+test=adapter",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",

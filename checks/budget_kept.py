@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Holds an ECO's port budget comparison against the release it changes.
+"""Holds a port budget comparison against an earlier release's.
 
 Usage: checks/budget_kept.py BASE.txt NEW.txt
 
-Both files are outputs of checks/budget_compare.py. Every interface and
+Both files are outputs of checks/budget_compare.py (BASE may also hold
+this check's own lines, as a committed excerpt does). Every interface and
 every clk bracket line of BASE must be in NEW, and each item that BASE
 keeps ("ok", "inside") must stay kept. Items that BASE already misses are
 printed with both figures but do not fail. Exits 1 on a budget newly
@@ -24,7 +25,8 @@ def read(path):
         print(f"FAIL budget kept: {error}")
         sys.exit(2)
     for line in lines:
-        if line.startswith(("#", "interface", "FAIL port budget", "pass port budget")):
+        if line.startswith(("#", "interface", "FAIL port budget", "pass port budget", "missed before",
+                            "pass budget kept")):
             continue
         match = INTERFACE.match(line)
         if match:

@@ -123,4 +123,39 @@ ir-sum:
 ir-sum-faults:
 	@IR_TOP=$(IR_TOP) IR_FAULTS=$(IR_OUT)/faults python3 tests/faults/ir_sum_faults.py
 
+# No budget that release 1.3 kept may be missed, and the clk pins' edges
+# and the scan_out least delay stay within the bounds below: the set's
+# early edges, and release 1.3's late edges and scan_out least delay, which
+# the set's own bracket and budget no longer reach (Zigzag-TEQ budget
+# record, section Release 1.3).
+BUDGET_BASE ?= runs/excerpts/port_budget_check_r6.txt
+CLOCK_BOUNDS ?= SS:305:368.2 TT:240:289.3 FF:205:244.3 scan_out:-29.2
+
+.PHONY: budget-kept budget-kept-fault clock-bounds clock-bounds-fault
+budget-kept:
+	@test -s $(FLAT_OUT)/budget_set.txt || { echo "FAIL budget kept: no comparison with the set in $(FLAT_OUT)"; exit 1; }; \
+	python3 checks/budget_kept.py $(BUDGET_BASE) $(FLAT_OUT)/budget_set.txt
+
+budget-kept-fault:
+	@mkdir -p $(FLAT_OUT)/faults; \
+	sed -f tests/faults/budget_kept_ext.sed $(BUDGET_BASE) > $(FLAT_OUT)/faults/budget_kept_set.txt; \
+	! cmp -s $(BUDGET_BASE) $(FLAT_OUT)/faults/budget_kept_set.txt && \
+	! python3 checks/budget_kept.py $(BUDGET_BASE) $(FLAT_OUT)/faults/budget_kept_set.txt > $(FLAT_OUT)/faults/budget_kept.txt && \
+	grep -q '^FAIL ext input least delay: kept' $(FLAT_OUT)/faults/budget_kept.txt && \
+	echo "budget-kept-fault: a budget missed in a damaged copy fails the check, as it must"
+
+clock-bounds:
+	@test -s $(FLAT_OUT)/budget_set.txt || { echo "FAIL clock bounds: no comparison with the set in $(FLAT_OUT)"; exit 1; }; \
+	python3 checks/clock_bounds.py $(FLAT_OUT)/budget_set.txt "$(CLOCK_BOUNDS)"
+
+# the measured comparison with the FF late edge moved past its bound
+clock-bounds-fault:
+	@test -s $(FLAT_OUT)/budget_set.txt || { echo "FAIL clock bounds fault: no comparison with the set in $(FLAT_OUT)"; exit 1; }; \
+	mkdir -p $(FLAT_OUT)/faults; \
+	sed -f tests/faults/clock_bounds_late.sed $(FLAT_OUT)/budget_set.txt > $(FLAT_OUT)/faults/clock_bounds_set.txt; \
+	! cmp -s $(FLAT_OUT)/budget_set.txt $(FLAT_OUT)/faults/clock_bounds_set.txt && \
+	! python3 checks/clock_bounds.py $(FLAT_OUT)/faults/clock_bounds_set.txt "$(CLOCK_BOUNDS)" > $(FLAT_OUT)/faults/clock_bounds.txt && \
+	grep -q '^FAIL clk pin FF: .* to 250.0 ps' $(FLAT_OUT)/faults/clock_bounds.txt && \
+	echo "clock-bounds-fault: an FF late edge past its bound in a damaged copy fails the check, as it must"
+
 endif

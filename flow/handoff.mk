@@ -5,7 +5,7 @@ HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
 HANDOFF_PART := $(HANDOFF)/teq_partition
 HANDOFF_TOP := $(HANDOFF)/zigzag_teq
-# the top's layout and sign-off run: release 1.2's, or the ECO'd top's
+# the top's layout and sign-off run
 HANDOFF_TOP_FLOW ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/zigzag_teq
 FLOW_DIR_teq_partition = $(PART)

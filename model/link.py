@@ -24,6 +24,11 @@ COUNTERS = {0x30: "BLK_DELIVERED", 0x31: "BLK_DROPPED", 0x32: "BLK_ABORTED", 0x3
             0x37: "DECODER_IDLE", 0x38: "PASS2_STALLS", 0x39: "LMS_UPDATES",
             0x3A: "CFG_ERRORS", 0x3B: "BLK_FINISHED", 0x3C: "SAMPLE_WAITS",
             0x3D: "PORT_ERRORS"}
+CLEARABLE = {0x30, 0x31, 0x32, 0x33, 0x35, 0x37, 0x38, 0x39, 0x3A, 0x3B, 0x3C}
+
+# most events that a counter can add at one edge
+EDGE_EVENTS = {0x30: 1, 0x31: 1, 0x32: 2, 0x33: 1, 0x35: 1, 0x37: 3, 0x38: 8, 0x39: 1, 0x3A: 1,
+               0x3B: 8, 0x3C: 8}
 FIELD_MASK = {0x00: 0xF, 0x01: 0xFF, 0x02: 0xF, 0x20: 0x3F}
 for _k in range(15):
     FIELD_MASK[0x10 + _k] = 0xFF
@@ -123,7 +128,14 @@ class Link:
 
     def reset(self, cycle):
         self.regs = reset_registers()
+        # count holds what a counter would read with no clears, and returned
+        # the sum of the values that its read and clears gave back (None once
+        # one of them depended on timing), so the present count is their
+        # difference
         self.count = {name: 0 for name in COUNTERS.values()}
+        self.returned = {name: 0 for name in COUNTERS.values()}
+        self.cleared = set()
+        self.slack = 0
         self.changed = {name: -10 ** 9 for name in COUNTERS.values()}
         self.lms_ever = False
         self.lms_since = None
@@ -143,7 +155,7 @@ class Link:
 
     # configuration
 
-    def config(self, cycle, data):
+    def config(self, cycle, data, full=False):
         opcode = data & 0xF
         address = (data >> 8) & 0x3F
         value = (data >> 16) & 0xFFFF
@@ -160,6 +172,14 @@ class Link:
                     self.lms_since = None
             else:
                 self.bump("CFG_ERRORS", cycle)
+        elif opcode in (2, 3) and full:
+            self.bump("CFG_ERRORS", cycle)
+        elif opcode == 3 and address in CLEARABLE:
+            self.read_clear(cycle, address)
+        elif opcode == 3:
+            if address in self.regs or address in COUNTERS:
+                self.bump("CFG_ERRORS", cycle)
+            self.read(cycle, address)
         elif opcode == 2:
             self.read(cycle, address)
         else:
@@ -170,14 +190,27 @@ class Link:
             value = self.regs[address]
             if 0x10 <= address <= 0x1E and self.lms_ever:
                 value = None
-            self.out.append(("S", address, value))
+            self.out.append(("S", address, value, False))
             return
         if address in COUNTERS:
             name = COUNTERS[address]
-            self.out.append(("S", address, self.counter_value(name, cycle)))
+            self.out.append(("S", address, self.counter_value(name, cycle), address in self.cleared))
             return
         self.bump("CFG_ERRORS", cycle)
-        self.out.append(("S", address, 0))
+        self.out.append(("S", address, 0, False))
+
+    def read_clear(self, cycle, address):
+        """the reply is the present count; the count with no clears goes on"""
+        name = COUNTERS[address]
+        total = self.counter_value(name, cycle)
+        value = None
+        if isinstance(total, int) and self.returned[name] is not None:
+            value = (total - self.returned[name]) & 0xFFFF
+            self.returned[name] += value
+        else:
+            self.returned[name] = None
+        self.cleared.add(address)
+        self.out.append(("C", address, value))
 
     def counter_value(self, name, cycle):
         settled = cycle - self.changed[name] > SETTLE
@@ -224,18 +257,18 @@ class Link:
             lasts = [b.last for b in self.blocks if b.partition == partition and b.state == "complete"
                      and b.last < cycle]
             if lasts:
-                high += cycle - min(lasts)
+                high += cycle + self.slack - min(lasts)
         if high > 0xFFFF:
             return None
         return ("N", len(started), high)
 
     # frames and blocks
 
-    def beat(self, cycle, kind, data):
+    def beat(self, cycle, kind, data, full=False):
         if cycle < self.ignore_until:
             return
         if kind == 2:
-            self.config(cycle, data)
+            self.config(cycle, data, full)
             return
         if kind == 3:
             self.bump("STRAY_BEATS", cycle)
@@ -383,7 +416,7 @@ def block_beats(b):
     return list(variants.pop()) if len(variants) == 1 else None
 
 
-def reports_applied(model):
+def reports_applied(model, skip_aborted=False):
     """LMS_UPDATES once every block since the last reset is delivered:
     engine 0 of each partition sends 2C reports a block in pass one, and the
     adapter takes each within 8 cycles, long before the same engine's next
@@ -393,6 +426,8 @@ def reports_applied(model):
         return None
     count = 0
     for b in model.blocks:
+        if skip_aborted and b.state == "aborted":
+            continue
         if b.state != "complete" or b.mode != "D" or b.engine is None or b.first <= model.lms_since:
             return None
         if b.engine == 0:
@@ -406,7 +441,11 @@ def run(events):
     model = Link()
     for cycle, kind, args in events:
         if kind == "B":
-            model.beat(cycle, args[0], args[1])
+            model.beat(cycle, *args)
+        elif kind == "W":
+            # a wait for the decision link of at most args[0] cycles, which
+            # delays every later beat by an unknown amount
+            model.slack += args[0]
         elif kind == "R":
             model.out.append(("X",))
             for b in model.blocks:

@@ -44,16 +44,15 @@ simulation_lane() {
     together \
         "bench_top signoff run signoff/zigzag_teq.toml --only lock,design,bench -j $jobs --out $out/bench_top" \
         "bench_partition signoff run signoff/teq_partition.toml --only lock,design,bench -j $jobs --out $out/bench_partition" \
-        "bench_eco signoff run signoff/zigzag_teq_eco.toml --only lock,design,bench -j $jobs --out $out/bench_eco" \
         "unit_benches make -s unit" \
         "four_state make -s fourstate"
     step faults_simulation make -s fourstate-fault unit-fault
 }
 
-# coverage and mutants of the partition and of the top with the ECO's RTL
+# coverage and mutants of both levels
 mutants_lane() {
     together \
-        "mutants_eco signoff run signoff/zigzag_teq_eco.toml --only coverage,mutants -j $jobs --out $out/mutants_eco" \
+        "mutants_top signoff run signoff/zigzag_teq.toml --only coverage,mutants -j $jobs --out $out/mutants_top" \
         "mutants_partition signoff run signoff/teq_partition.toml --only coverage,mutants -j $jobs --out $out/mutants_partition"
 }
 
@@ -78,7 +77,7 @@ flat_timing_or_pending() {
 # The port budget check passes as pending only while signoff/pending lists
 # it, every mode and corner was measured, the comparison with the set ran
 # to its end and found budgets unkept rather than figures missing, and no
-# budget that release 1.2 kept is missed.
+# budget that release 1.3 kept is missed.
 port_budget_or_pending() {
     make -s port-budget FLAT_PART="$1" FLAT_TOP="$2" FLAT_OUT="$3" && return 0
     grep -q '^port_budget ' signoff/pending || return 1
@@ -89,16 +88,15 @@ port_budget_or_pending() {
         done
     done
     grep -qE '^FAIL port budget set: [0-9]+ budgets or brackets not kept$' "$3/budget_set.txt" || return 1
-    python3 checks/budget_kept.py runs/excerpts/port_budget_check_r5.txt "$3/budget_set.txt" || return 1
+    make -s budget-kept FLAT_OUT="$3" || return 1
     echo "PENDING port budget: $(grep '^port_budget ' signoff/pending | cut -c1-160)"
 }
 
-# flow at full size through detailed routing, both levels and the ECO on
-# the routed top, and the checks on its layouts
+# flow at full size through detailed routing, both levels, and the checks
+# on its layouts
 flow_lane() {
     step flow_partition make -s partition-final
     step flow_top make -s top-final
-    step flow_eco make -s eco
 
     # the proofs need only the flow's netlists; the equivalence fault reuses
     # the partition's proof folder, so it follows the proofs
@@ -109,31 +107,30 @@ flow_lane() {
         "early_partition signoff run signoff/teq_partition.toml --early build/flow/teq_partition/6_placed.def -j $jobs --out $out/early_partition" \
         "early_top signoff run signoff/zigzag_teq.toml --early build/flow/zigzag_teq/6_placed.def -j $jobs --out $out/early_top" \
         "layout_partition signoff run signoff/teq_partition.toml --only placement,macros,grid,routing,slack -j $jobs --out $out/layout_partition" \
-        "layout_eco signoff run signoff/zigzag_teq_eco.toml --only placement,macros,grid,routing,slack -j $jobs --out $out/layout_eco" \
-        "logic_eco signoff run signoff/zigzag_teq_eco.toml --only frozen,equiv,structure -j $jobs --out $out/logic_eco" \
+        "layout_top signoff run signoff/zigzag_teq.toml --only placement,macros,grid,routing,slack -j $jobs --out $out/layout_top" \
         "sdc_partition signoff run signoff/teq_partition.toml --only sdc,constrained -j $jobs --out $out/sdc_partition" \
         "sdc_top signoff run signoff/zigzag_teq.toml --only sdc,constrained -j $jobs --out $out/sdc_top" \
         "floorplan make -s check-floorplan" \
         "scan_shift make -s scanshift"
 
     together \
-        "flat_timing flat_timing_or_pending $out/layout_partition $out/layout_eco $out/flat" \
-        "port_budget port_budget_or_pending $out/layout_partition $out/layout_eco $out/flat" \
-        "clock_tree make -s clock-tree CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_eco CLOCK_TREE_OUT=$out/clock_tree" \
+        "flat_timing flat_timing_or_pending $out/layout_partition $out/layout_top $out/flat" \
+        "port_budget port_budget_or_pending $out/layout_partition $out/layout_top $out/flat" \
+        "clock_tree make -s clock-tree CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree" \
         "faults_layout make -s check-floorplan-faults" \
         "faults_scan_shift make -s scanshift-fault"
 
     # each own check on the layouts fails on its damaged inputs
     together \
-        "faults_clock_tree env CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_eco CLOCK_TREE_OUT=$out/clock_tree make -s clock-tree-faults" \
-        "faults_port_budget make -s port-budget-faults FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_eco FLAT_OUT=$out/flat" \
-        "faults_budget_kept make -s eco-budget-kept-fault ECO_CHECKS=$out/eco_checks"
+        "faults_clock_tree env CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree make -s clock-tree-faults" \
+        "faults_port_budget make -s port-budget-faults FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
+        "clock_bounds make -s clock-bounds FLAT_OUT=$out/flat" \
+        "faults_budget_kept make -s budget-kept-fault FLAT_OUT=$out/flat" \
+        "faults_clock_bounds make -s clock-bounds-fault FLAT_OUT=$out/flat"
     wait $proofs
 }
 
 start=$SECONDS
-# the patched copy that the ECO's runs read, made once before the lanes
-step eco_sources make -s eco-sources
 simulation_lane &
 simulation=$!
 mutants_lane &
@@ -143,11 +140,11 @@ flow=$!
 wait $simulation $mutants $flow
 
 # summary in a fixed order, with the last lines of each failure
-order="eco_sources lock bench_top bench_partition bench_eco unit_benches four_state flow_partition flow_top flow_eco
-  early_partition early_top layout_partition layout_eco logic_eco sdc_partition sdc_top floorplan flat_timing port_budget clock_tree
+order="lock bench_top bench_partition unit_benches four_state flow_partition flow_top
+  early_partition early_top layout_partition layout_top sdc_partition sdc_top floorplan flat_timing port_budget clock_bounds clock_tree
   scan_shift equivalence faults_layout faults_clock_tree faults_port_budget faults_simulation
-  faults_scan_shift faults_equivalence faults_budget_kept
-  mutants_eco mutants_partition"
+  faults_scan_shift faults_equivalence faults_budget_kept faults_clock_bounds
+  mutants_top mutants_partition"
 passed=0
 failed=0
 failures=""

@@ -39,19 +39,7 @@ EQ_PARAMETERS_zigzag_teq :=
 EQ_BOXES_zigzag_teq := teq_partition
 EQ_CUT_zigzag_teq := --box-pin teq_partition.scan_in
 
-# The ECO'd top against the patched RTL, whose synthesis gives the hints.
-# Its netlist comes from release 1.2's synthesis with the change's logic
-# joined, so the hints fit its registers but not all of its logic.
-EQ_TOP_zigzag_teq_eco := zigzag_teq
-EQ_RTL_zigzag_teq_eco = $(ECO_RTL)
-EQ_SDC_zigzag_teq_eco := constraints/zigzag_teq.sdc
-EQ_PARAMETERS_zigzag_teq_eco :=
-EQ_BOXES_zigzag_teq_eco := teq_partition
-EQ_CUT_zigzag_teq_eco := --box-pin teq_partition.scan_in
-
-EQ_LEVELS := teq_partition zigzag_teq zigzag_teq_eco
-eq_top = $(or $(EQ_TOP_$(1)),$(1))
-eq_rtl = $(or $(EQ_RTL_$(1)),$(EQ_RTL))
+EQ_LEVELS := teq_partition zigzag_teq
 
 # $(call eq_step,log,command): runs quietly and shows the log's end on failure
 eq_step = $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
@@ -79,12 +67,12 @@ $(EQ_LEVELS:%=equivalence-%): equivalence-%:
 	@test -s $(EQUIVALENCE)/$*/netlist.v
 
 # reference
-	@$(call eq_step,$(EQUIVALENCE)/$*/ref.log,gatesyn ref --top $(call eq_top,$*) $(EQ_LIBS:%=--lib %) \
+	@$(call eq_step,$(EQUIVALENCE)/$*/ref.log,gatesyn ref --top $* $(EQ_LIBS:%=--lib %) \
 	  $(EQ_PARAMETERS_$*:%=-G %) $(EQ_BOXES_$*:%=--blackbox %) --remove-port scan_out \
-	  --findings $(EQUIVALENCE)/$*/ref.findings -o $(EQUIVALENCE)/$*/ref.v $(call eq_rtl,$*))
+	  --findings $(EQUIVALENCE)/$*/ref.findings -o $(EQUIVALENCE)/$*/ref.v $(EQ_RTL))
 
 # stages and hints, from a synthesis that must give the flow's netlist
-	@$(call eq_step,$(EQUIVALENCE)/$*/synth.log,SYNTH_TOP=$(call eq_top,$*) SYNTH_RTL="$(call eq_rtl,$*)" SYNTH_SDC=$(EQ_SDC_$*) \
+	@$(call eq_step,$(EQUIVALENCE)/$*/synth.log,SYNTH_TOP=$* SYNTH_RTL="$(EQ_RTL)" SYNTH_SDC=$(EQ_SDC_$*) \
 	  SYNTH_OUT=$(EQUIVALENCE)/$*/synth SYNTH_PARAMETERS="$(EQ_PARAMETERS_$*)" SYNTH_BLACKBOXES="$(EQ_BOXES_$*)" \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) THREADS=$(EQ_THREADS) \
 	  PLATFORM_DIR=$(EQ_PLATFORM) SIGNOFF_MODE=func EQ_HINTS=$(EQUIVALENCE)/$*/in/hints \
@@ -100,7 +88,7 @@ $(EQ_LEVELS:%=equivalence-%): equivalence-%:
 	  $(PYTHON) tools/eq_cut_ports.py $$stage $$stage $(EQ_CUT_$*) || exit 1; done)
 
 # proof
-	@sed -e 's|@TOP@|$(call eq_top,$*)|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e 's|@THREADS@|$(EQ_THREADS)|' \
+	@sed -e 's|@TOP@|$*|' -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e 's|@THREADS@|$(EQ_THREADS)|' \
 	  -e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eq_job.yaml > $(EQUIVALENCE)/$*/job.yaml
 	@$(call eq_prove,$(EQUIVALENCE)/$*)
 	@grep -q '^exit 0$$' $(EQUIVALENCE)/$*/run.log

@@ -30,11 +30,3 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(P
   GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1) -rd in_files="$(4)" \
     -rd seal_file= -rd out_file=$(5) -rd tech_file=$(dir $(5))klayout.lyt -rd layer_map= \
     -r $(FLOW_HOME)/util/def2stream.py >> $(6) 2>&1
-
-# $(call synthesize_logic,top,sources,sdc,folder): a small block of logic
-# alone, such as an ECO's, with the design's libraries
-synthesize_logic = mkdir -p $(4) && \
-  SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
-  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  gatesyn tools/eco_synth.tcl > $(4)/synth.log 2>&1

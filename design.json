@@ -66,7 +66,8 @@
       "+test=coefficients",
       "+test=adapter",
       "+test=noisy",
-      "+test=clear"
+      "+test=clear",
+      "+test=survivor"
     ]
   },
   "spec": "doc/plan.rst",

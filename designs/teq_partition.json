@@ -66,7 +66,8 @@
       "+test=lms",
       "+test=coefficients",
       "+test=adapter",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=survivor"
     ]
   },
   "spec": "doc/plan.rst",

@@ -48,6 +48,13 @@ CLEAR_SLOTS = (20, 40, 60, 80, 100, 120)
 CLEAR_SHORT_SLOT = 5
 CLEAR_WAIT = 3000
 READ_GAP = 60
+SURVIVOR_G1 = 16
+SURVIVOR_OFF_GRID = 0.4
+SURVIVOR_BLOCKS = 3
+SURVIVOR_TRIES = 5000
+# state 0, entry 8, bit b1 of the model's survivors, which is gen_entry[8]
+# of gen_survivor[0] in the trellis core
+SURVIVOR_FAULT = (0, 8, 1)
 IGNORED_MASK = ((1 << 128) - 1) & ~(0xF | (0x3F << 8) | (0xFFFF << 16))
 
 TAP = 0x10
@@ -1002,6 +1009,71 @@ def case_noisy(out, rng):
     return write_case(out, "noisy", stim, comments)
 
 
+def grid_block(rng):
+    """one block of 1 codeword whose samples lie on the levels of a 1+D
+    response, each moved by half a level step with probability
+    SURVIVOR_OFF_GRID, so that survivors stay apart at equal metrics"""
+    symbols = random_symbols(rng, 16) + coded_stream(rng, 1) + random_symbols(rng, 16)
+    previous = random_symbols(rng, 1)[0]
+    samples = []
+    for symbol in symbols:
+        value = 16 * teq.LEVEL[symbol] + SURVIVOR_G1 * teq.LEVEL[previous]
+        if rng.random() < SURVIVOR_OFF_GRID:
+            value += 16 if rng.integers(0, 2) else -16
+        samples.append(value)
+        previous = symbol
+    return [teq.samples_beat(samples[16 * i:16 * i + 16]) for i in range(6)]
+
+
+def fault_moves_link(beats, taps, target):
+    y = teq.prefilter(teq.slot_samples(beats), taps, 1)
+    if teq.trellis(y, target, 1)[1] == teq.trellis(y, target, 1, kept=SURVIVOR_FAULT)[1]:
+        return False
+    clean = teq.run_block(beats, taps, target, 1, 1)
+    faulty = teq.run_block(beats, taps, target, 1, 1, kept=SURVIVOR_FAULT)
+    return teq.link_beats(clean.dec_words, 1) != teq.link_beats(faulty.dec_words, 1)
+
+
+def case_survivor(out, rng):
+    regs = link.reset_registers()
+    taps = list(link.taps_of(regs))
+    target = [SURVIVOR_G1, 0, 0, 0, 0, 0, 0]
+    found = []
+    for _ in range(SURVIVOR_TRIES):
+        beats = grid_block(rng)
+        if fault_moves_link(beats, taps, target):
+            found.append(beats)
+            if len(found) == SURVIVOR_BLOCKS:
+                break
+    else:
+        raise Ambiguous("fewer than %d of %d blocks reach the survivor fault"
+                        % (SURVIVOR_BLOCKS, SURVIVOR_TRIES))
+
+    stim = Stim(rng, None)
+    stim.comment("target G1 = %d with the taps at reset, blocks of 1 codeword with both" % SURVIVOR_G1)
+    stim.comment("passes, one block a frame")
+    stim.taps(taps, target)
+    stim.write(CTRL, 0x0001)
+    stim.write(FRAME_BLOCKS, 1)
+    stim.idle(40)
+    for beats in found:
+        for i, word in enumerate(beats):
+            stim.beat(1 if i == 0 else 0, word)
+    model = link.run(stim.events)
+    blocks = [b for b in model.blocks if b.state == "complete"]
+    assert [(b.partition, b.engine) for b in blocks] == [(k, 0) for k in range(SURVIVOR_BLOCKS)]
+    stim.idle_until(last_delivery(model) + link.SETTLE + 1)
+    status_reads(stim, ("BLK_DELIVERED", "SYNDROME_FAILS"))
+    stim.end(3000)
+    comments = ["survivor: samples on the levels of a 1+D target, half of a level step",
+                "off with probability %.1f, so that survivors stay apart for many steps" % SURVIVOR_OFF_GRID,
+                "at equal metrics; each block lands on engine 0 of its partition, and",
+                "its decisions of pass two change when the b1 reliability of entry 8",
+                "of state 0 is taken over without the step's minimum (checked by the",
+                "generator)"]
+    return write_case(out, "survivor", stim, comments)
+
+
 def clear_run(stim, address, trigger=None, clears=CLEAR_RUN):
     """a plain read, an optional trigger beat, read and clears and a plain
     read of one counter in consecutive cycles"""
@@ -1185,7 +1257,7 @@ def case_clear(out, rng):
 CASES = [("workload", case_workload), ("lengths", case_lengths), ("seams", case_seams),
          ("reset", case_reset), ("config", case_config), ("status", case_status),
          ("lms", case_lms), ("coefficients", case_coefficients), ("adapter", case_adapter),
-         ("noisy", case_noisy), ("clear", case_clear)]
+         ("noisy", case_noisy), ("clear", case_clear), ("survivor", case_survivor)]
 
 
 def main(out, seed, only=None):

@@ -120,9 +120,11 @@ def decision_words(decisions, cwords):
 
 # trellis engine
 
-def trellis(y, target, cwords, priors=None):
+def trellis(y, target, cwords, priors=None, kept=None):
     """one pass; target is (G1..G7), priors (b1, b0) lists by net symbol or
-    None. Returns decisions and LLRs by block position 16..64C+15."""
+    None. Returns decisions and LLRs by block position 16..64C+15. kept is
+    a (state, entry, bit) whose reliability is taken over without the
+    step's minimum, a fault that the generator aims cases at."""
     gain = (16,) + tuple(target)
     end = last_step(cwords)
     metric = [0, 0, 0, 0]
@@ -178,7 +180,7 @@ def trellis(y, target, cwords, priors=None):
                 r = []
                 for b in (0, 1):
                     value = rel[p1][j - 1][b]
-                    if bit(a1, b) != bit(a2, b):
+                    if bit(a1, b) != bit(a2, b) and (s, j, b) != kept:
                         value = min(value, d)
                     r.append(value)
                 entry_rel.append(r)
@@ -289,13 +291,13 @@ class BlockResult:
     pass
 
 
-def run_block(beats, taps, target, cwords, pass2):
+def run_block(beats, taps, target, cwords, pass2, kept=None):
     """beats: the 4C+2 sample words of the slot. Runs pass one, the decoder
     on every codeword, and pass two when enabled."""
     r = BlockResult()
     r.samples = slot_samples(beats)
     r.y = prefilter(r.samples, taps, cwords)
-    r.dec1, r.llr1 = trellis(r.y, target, cwords)
+    r.dec1, r.llr1 = trellis(r.y, target, cwords, kept=kept)
     r.reports = error_reports(r.samples, r.y, target, r.dec1, cwords)
     r.fails = []
     if not pass2:
@@ -314,7 +316,7 @@ def run_block(beats, taps, target, cwords, pass2):
         r.pri_words.extend(words)
         r.fails.append(fail)
     priors = unpack_soft(r.pri_words, 64 * cwords)
-    r.dec2, r.llr2 = trellis(r.y, target, cwords, priors)
+    r.dec2, r.llr2 = trellis(r.y, target, cwords, priors, kept)
     r.decisions = r.dec2
     r.dec_words = decision_words(r.dec2, cwords)
     return r

@@ -37,7 +37,7 @@ Running
 -------
 
 ``python3 model/gen_cases.py --out tests/cases`` regenerates every case and
-vector, bit for bit, in about 40 seconds. The noise seed is fixed in the
+vector, bit for bit, in about 80 seconds. The noise seed is fixed in the
 script. ``--only unit`` or ``--only bench`` limits the run, and ``--case
 NAME`` picks one bench case. ``python3 model/check.py`` runs the self-checks,
 and ``python3 model/ber.py`` the bit error rate report (about 3 minutes on two
@@ -190,6 +190,10 @@ status   3180   28 D                     status replies, unmapped and
                                          misaligned by 5 symbols, partition
                                          event counters before any block
 lms      2518   112 T                    adaptation from pass-through taps
+survivor 612    3 D                      1+D target with samples on its
+                                         levels, one block of 1 codeword with
+                                         both passes a frame, on engine 0 of
+                                         partitions 0 to 2
 ======== ====== ======================== =======================================
 
 Every section of the lengths case is fed back to back, above its capacity,
@@ -215,6 +219,18 @@ adapter that never updates puts 20 of the 32 blocks over the allowance, and
 one with the sign reversed puts all 32 over. One at half the step stays
 within it, so the case does not check the step size.
 
+The survivor case sets the target to G1 = 16 and G2 to G7 = 0 with the taps
+at reset, and puts every sample on a level of that 1+D response, moved by
+half a level step (16) with probability 0.4. Two survivors whose symbols
+differ by one level step in alternating directions then give the same
+samples between the ends of their difference, so they stay apart for many
+steps and often meet at equal metrics. The generator draws blocks until
+three change their decisions of pass two when the ``b1`` reliability of
+entry 8 of state 0 is taken over without the step's minimum (the ``kept``
+argument of the model's trellis, the fault of the Surviving mutants
+section). In each of the three, an LLR of pass one that must be 0 becomes
+-16, and two of the block's four beats change.
+
 Surviving mutants
 -----------------
 
@@ -223,10 +239,10 @@ level. A partition mutant acts in all eight instances, a top mutant in the one
 instance named. The mutants below survive every case in the draw of R4,
 which the runs of R5 and R6 repeat at the partition and at the top; R6's
 top draw comes from release 1.3's patched RTL and gives the same eight
-survivors, none of them in the read and clear logic. Those marked open
-change an output that the interface document specifies, but no case
-reaches them. The others change no specified output, for the reason
-given.
+survivors, none of them in the read and clear logic. The one in the
+trellis survivor changes an output that the interface document specifies,
+and the survivor case, written for it after R6, catches it. The others
+change no specified output, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -288,13 +304,15 @@ given.
        difference.
    * - ``delta < r1`` stuck at 0 in one entry (entry 8, bit ``b1``) of the
        survivor of state 0 (engine 0, partition)
-     - Open. The entry keeps a ``b1`` reliability that is too high for one
-       step. The next step lowers it again wherever its two best
-       predecessors differ in that bit, and only what remains becomes an LLR
-       of pass one. That reaches the link only through a decoder result that
-       changes a pass-two decision, which no case gives. The same fault on
-       every entry of that survivor, in every engine, is caught by the noisy
-       case.
+     - Caught by the survivor case. The entry (``gen_entry[8]``, which
+       writes bits 79 to 75 of ``rel_next``) keeps a ``b1`` reliability that
+       is too high for one step. The next step lowers it again wherever its
+       two best predecessors differ in that bit, and only what remains
+       becomes an LLR of pass one. That reaches the link only through a
+       decoder result that changes a pass-two decision. Each block of the
+       survivor case runs on engine 0 and was drawn so that the fault
+       changes its decisions of pass two. The same fault on every entry of
+       that survivor, in every engine, is caught by the noisy case.
 
 The partition's count moves between runs of the same design because of one
 mutant of its draw, the lost reset of ``reading`` in the engine's prior

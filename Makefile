@@ -159,13 +159,11 @@ $(foreach name,slow typical fast,$(PART)/teq_partition_$(name).insertion): $(PAR
 BUDGET_VIEWS := $(foreach name,slow fast,$(foreach analysis,min max,$(PART)/teq_partition_budget_$(name)_$(analysis).lib))
 
 # top layout, with the partitions as macros; the partitions' clk pins hang
-# on a tree of their own whose taps are PIN_TAP_CELL, PIN_TAP_OFFSET um
-# outside the pins
+# on a tree of their own whose taps are PIN_TAP_CELL
 PIN_TAP_CELL ?= BUFx10_ASAP7_75t_L
-PIN_TAP_OFFSET ?= 0
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
   PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL) PIN_TAP_OFFSET=$(PIN_TAP_OFFSET)
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL)
 TOP_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
 
 $(eval $(call stamp,$(TOP)/1_floorplan.stamp,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_COMMON),$(TOP_ENV)))
@@ -193,22 +191,33 @@ $(eval $(call stamp,$(TOP)/6_placed.stamp,$(TOP)/5_repair.odb flow/detail_place.
 $(TOP)/6_placed.odb: $(TOP)/6_placed.stamp
 	$(TOP_ENV) DB_IN=$(TOP)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(TOP)/6_placed.log)
 
-# top clock tree on the planned trunk, routing and fill
-TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 SETUP_MARGIN=5 CLOCK_SKEW=40 CLOCK_SLEW=60 CLOCK_REPAIR=1 \
-  PARTITION_BUDGET_VIEWS=$(PART)/teq_partition_budget
-TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib $(BUDGET_VIEWS) flow/reports.tcl $(LAYOUT_HOOKS)
+# top clock tree on the planned trunk, routing and fill; each group of the
+# top's registers gets its latency against the partitions' mean register
+# arrival at SS, and clock gates with many registers a larger cell
+# (Zigzag-TEQ plan, section Clock, reset, scan and modes)
+TOP_HOOKS ?= tools/top_hooks.tcl
+CLOCK_GROUP_LATENCY ?= capture -25 launch 0 both -5 gated -5 other -5
+TOP_CLOCK_SKEW ?= 25
+TOP_CLOCK_SLEW ?= 45
+CLOCK_GATE_LOADS ?= 16
+CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
+CLOCK_SETTINGS = CLOCK_GROUP_LATENCY='$(CLOCK_GROUP_LATENCY)' \
+  CLOCK_GATE_LOADS=$(CLOCK_GATE_LOADS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL)
+TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 SETUP_MARGIN=5 CLOCK_SKEW=$(TOP_CLOCK_SKEW) CLOCK_SLEW=$(TOP_CLOCK_SLEW) \
+  PARTITION_BUDGET_VIEWS=$(PART)/teq_partition_budget TOP_HOOKS=$(TOP_HOOKS)
+TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib $(BUDGET_VIEWS) flow/reports.tcl $(LAYOUT_HOOKS) $(TOP_HOOKS)
 
-$(eval $(call stamp,$(TOP)/7_cts.stamp,$(TOP)/6_placed.odb flow/clock_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(eval $(call stamp,$(TOP)/7_cts.stamp,$(TOP)/6_placed.odb flow/clock_top.tcl flow/clock_groups.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV) $(CLOCK_SETTINGS)))
 $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp
-	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/6_placed.odb DB_OUT=$@ $(call layout,flow/clock_top.tcl,$(TOP)/7_cts.log)
+	$(TOP_ROUTE_ENV) $(CLOCK_SETTINGS) DB_IN=$(TOP)/6_placed.odb DB_OUT=$@ $(call layout,flow/clock_top.tcl,$(TOP)/7_cts.log)
 
-$(eval $(call stamp,$(TOP)/8_groute.stamp,$(TOP)/7_cts.odb flow/global_route.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(eval $(call stamp,$(TOP)/8_groute.stamp,$(TOP)/7_cts.odb flow/global_route_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/8_groute.odb: $(TOP)/8_groute.stamp
-	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/7_cts.odb DB_OUT=$@ $(call layout,flow/global_route.tcl,$(TOP)/8_groute.log)
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/7_cts.odb DB_OUT=$@ $(call layout,flow/global_route_top.tcl,$(TOP)/8_groute.log)
 
-$(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
-	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route.tcl,$(TOP)/9_route.log)
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route_top.tcl,$(TOP)/9_route.log)
 
 $(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_route.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/final.odb: $(TOP)/final.stamp

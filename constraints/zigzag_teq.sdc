@@ -36,14 +36,14 @@ source /opt/signoff/sdc.tcl
 set at [at_mean_arrival clk]
 
 # Inputs' hold counts from two references. This level's own timing takes
-# the mean clock arrival over the registers that it sees, the spine's;
-# flat timing of both levels takes the mean over every register, the
-# partitions' too. The layout's tree holds the skew between the two groups
-# to 40 ps, so their means can lie up to 40 ps apart (run R3: the flat
-# reference came 12.2 ps earlier at SS and 4.0 ps at FF). A least input
-# delay of -40 ps keeps hold met against either reference. It tightens the
-# specification's least delay of 0; the greatest delays are as specified.
-set input_hold_gap -40
+# the mean clock arrival over the registers that it sees, the spine's; flat
+# timing of both levels takes the mean over every register, the partitions'
+# too, and is harder only where the spine's mean lies after it. The tree
+# puts the spine's mean before the partitions', and -15 ps covers a spine
+# mean up to 17.6 ps after them (Zigzag-TEQ plan, section Constraints). It
+# tightens the specification's least delay of 0; the greatest delays are as
+# specified.
+set input_hold_gap -15
 
 # sample link in
 set_input_delay {*}$at -max 320 [get_ports {smp_data* smp_type* smp_valid}]

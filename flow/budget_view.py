@@ -32,8 +32,11 @@ edge over 0.95. Scan outputs launch on the falling edge through a lockup
 latch and keep the view's own arcs: the last partition's scan outputs
 leave the chip, whose own output constraints count from the spine's
 registers, and a bound there lengthened them past the chip's output delay.
-The top's period and uncertainties and the view's corner come from the
-environment (PERIOD, SETUP_UNCERTAINTY, HOLD_UNCERTAINTY, CORNER).
+Both views give the clk pin's clock tree paths as the mean insertion,
+early for the least and late for the longest, in place of the earliest and
+latest register, so that the top's tree is built to the partitions' mean
+register arrival. The top's period and uncertainties and the view's corner
+come from the environment (PERIOD, SETUP_UNCERTAINTY, HOLD_UNCERTAINTY, CORNER).
 """
 import os
 import re
@@ -87,7 +90,8 @@ def main():
     spread = 0.1 * source_early / 0.95
 
     # (interface, direction, timing type, analysis): (bound, sign), where a
-    # sign of 1 raises values to the bound and -1 lowers them to it
+    # sign of 1 raises values to the bound, -1 lowers them to it and 0 sets
+    # them to it
     bounds = {}
     for (name, direction), entry in budgets.items():
         share = entry["outside"] * period
@@ -100,6 +104,10 @@ def main():
             bounds[(name, "output", "rising_edge", "min")] = \
                 (late + hold_uncertainty - entry["least"] + spread, -1)
             bounds[(name, "output", "rising_edge", "max")] = (period - share + early - setup_uncertainty, 1)
+
+    for analysis in ("min", "max"):
+        bounds[("clk", "input", "min_clock_tree_path", analysis)] = (early, 0)
+        bounds[("clk", "input", "max_clock_tree_path", analysis)] = (late, 0)
 
     for out, analysis in ((out_min, "min"), (out_max, "max")):
         chosen = {key[:3]: value for key, value in bounds.items() if key[3] == analysis}
@@ -141,7 +149,7 @@ def write_view(view, bounds, out):
 
             def move(found):
                 value = float(found.group(0))
-                if sign * (value - limit) >= 0:
+                if sign * (value - limit) >= 0 and (sign != 0 or value == limit):
                     return found.group(0)
                 key = (interface(pin), direction, timing_type)
                 moved[key] = max(moved.get(key, 0.0), abs(limit - value))

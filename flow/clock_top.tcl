@@ -38,49 +38,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates moved to their registers: $moved"
+
+# A gate that drives many registers gets a tree of its own behind it, and
+# the tree builder balances every other branch to the deepest of these.
+# Synthesis gives the smallest gate everywhere, so gates with many
+# registers are sized up before the tree is built.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$loads >= $::env(CLOCK_GATE_LOADS)} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    incr sized
+  }
+}
+puts "clock gates sized up to $::env(CLOCK_GATE_CELL): $sized"
 detailed_placement
 
 # The floorplan's trunk and H-tree buffers are fixed, and the tree is built
-# from the clk root around them. Trees on the tap nets alone (-clk_nets)
-# balance each gated branch on its own and stack it under its tap, which
-# put gated registers near 940 ps. From the root, gated branches are
-# balanced against the rest, and the partitions' clk pins carry their own
-# insertion from their timing views, so the spine registers meet the
-# partitions' registers.
-estimate_parasitics -placement
-build_clock_tree $::env(CLOCK_SKEW) $::env(CLOCK_SLEW)
-
-# The spine's registers are balanced to the partitions' now, and the clk
-# pins move to their own tree, which the middle buffer drives from here on.
-# Tree buffers that drove only partition pins are removed.
-proc prune_clock_net {net} {
-  set block [ord::get_db_block]
-  while {[llength [$net getBTerms]] == 0} {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "" || ![string match clkbuf* [$driver getName]]} {
-      return
-    }
-    set upstream [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-set block [ord::get_db_block]
+# from the clk root around them, so that gated branches are balanced
+# against the rest (trees on the tap nets alone put gated registers near
+# 940 ps). The clk pins move to their own tree from the middle buffer first,
+# with every net of it held. The tree builder then takes each pin's arrival
+# through that tree, with the partition's insertion from its view, as the
+# point to balance the top's registers to; in a trial where it could buffer
+# the pins' tree it delayed the pins by 58 ps instead.
 for {set index 0} {$index < 8} {incr index} {
   set iterm [[$block findInst u_part$index] findITerm clk]
-  set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [$block findNet clock_pins_tap_[expr {$index / 2}]_clk]
-  prune_clock_net $old
 }
 set middle [[[$block findInst clock_middle] findITerm Y] getNet]
 foreach side {0 1} {
@@ -91,13 +79,59 @@ foreach side {0 1} {
   $branch setDoNotTouch 1
 }
 odb::dbNet_destroy [$block findNet clock_pins_clk]
+set pin_nets {clock_middle_clk clock_pins_branch_0_clk clock_pins_branch_1_clk}
+for {set column 0} {$column < 4} {incr column} {
+  lappend pin_nets clock_pins_tap_${column}_clk
+}
+set_dont_touch [get_nets $pin_nets]
+
+# Each group of the top's registers gets a latency on its clock pins
+# against the partitions' mean register arrival at SS, which the tree
+# builder turns into skew (Zigzag-TEQ plan, section Clock, reset, scan and
+# modes): registers that capture partition outputs or chip inputs come
+# early for hold, those that launch into partition inputs or chip outputs
+# late. Where the tree lands as a whole is the builder's own choice, so the
+# groups' arrivals against the partitions' are printed for the run record.
+source [file dirname [info script]]/clock_groups.tcl
+source $::env(TOP_HOOKS)
+set groups [clock_group_members]
+set group_pins {}
+foreach {group latency} $::env(CLOCK_GROUP_LATENCY) {
+  set pins [get_pins -quiet -of_objects [get_cells [dict get $groups $group]] -filter "is_register_clock == 1"]
+  dict set group_pins $group $pins
+  if {[llength $pins] && $latency != 0} {
+    set_clock_latency $latency $pins
+  }
+}
+estimate_parasitics -placement
+build_clock_tree_to_latencies $::env(CLOCK_SKEW) $::env(CLOCK_SLEW)
+
+estimate_parasitics -placement
+set insertion_file [open $::env(PARTITION_VIEWS)_slow.insertion]
+regexp {late (\S+)} [read $insertion_file] -> insertion_late
+close $insertion_file
+set reference $insertion_late
+foreach index {0 1 2 3 4 5 6 7} {
+  set reference [expr {$reference + [get_property [get_pins u_part$index/clk] arrival_max_rise] / 8.0}]
+}
+foreach {group latency} $::env(CLOCK_GROUP_LATENCY) {
+  set pins [dict get $group_pins $group]
+  if {[llength $pins]} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    puts [format "clock group %-8s %5d registers latency %+6.1f mean arrival %+6.1f ps on the partitions' at SS" \
+      $group [llength $pins] $latency [expr {$sum / [llength $pins] - $reference}]]
+  }
+}
+
 
 # The pins' tree crosses the spine's crowded middle, where in a trial a detour
 # of one branch put its pins 8 ps after the others. Double width and spacing keep
 # its wires short and on the upper layers.
 create_ndr -name clock_pins -width *2 -spacing *2
-foreach net {clock_middle_clk clock_pins_branch_0_clk clock_pins_branch_1_clk clock_pins_tap_0_clk
-    clock_pins_tap_1_clk clock_pins_tap_2_clk clock_pins_tap_3_clk} {
+foreach net $pin_nets {
   assign_ndr -ndr clock_pins -net $net
 }
 file mkdir $::env(REPORTS)

@@ -263,19 +263,15 @@ for {set column 0} {$column < 4} {incr column} {
 
 # The partitions' clk pins get a tree of their own from the middle buffer,
 # two levels like the taps', so that all eight arrive together within the
-# partition set's latency bracket. It stays unconnected until the tree is
-# built, so that the tree builder neither buffers nor balances it.
+# partition set's latency bracket. It stays unconnected until the clock
+# step, so that placement does not time it.
 set pins_root [odb::dbNet_create $block clock_pins_clk]
 $pins_root setSigType CLOCK
 set pin_cell [$db findMaster $::env(PIN_TAP_CELL)]
 set pin_left [clock_buffer clock_pins_branch_0 $pins_root [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] $spine_middle]
 set pin_right [clock_buffer clock_pins_branch_1 $pins_root [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] $spine_middle]
-# Each tap stands PIN_TAP_OFFSET um outside its column, away from its
-# branch, so that the wire to the pins adds the same delay at every corner.
-set offset $::env(PIN_TAP_OFFSET)
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {[lindex $tap_x $column] + ($column % 2 ? $offset : -$offset)}]
-  clock_buffer clock_pins_tap_$column [expr {$column < 2 ? $pin_left : $pin_right}] $x $spine_middle $pin_cell
+  clock_buffer clock_pins_tap_$column [expr {$column < 2 ? $pin_left : $pin_right}] [lindex $tap_x $column] $spine_middle $pin_cell
 }
 
 # Each tap takes its column's partitions and spine registers; other sinks

@@ -41,19 +41,44 @@ puts "clock: $moved top sinks moved to the tap of their column"
 
 # Top flops are cut into segments ahead of the partitions in spine order:
 # the lower partition of a column takes the flops below the spine's middle
-# line. Each segment is put in clock order and shared out among the chains
-# in equal runs.
+# line. The tree clocks the groups of the top's flops apart (Zigzag-TEQ
+# plan, section Clock, reset, scan and modes), so each segment runs from
+# the latest group to the earliest, each group in clock order, and is
+# shared out among the chains in equal runs. A shift path then meets a
+# later clock only where a run ends.
+source [file dirname [info script]]/clock_groups.tcl
+set rank [dict create]
+set order {launch both other gated capture}
+dict for {group names} [clock_group_members] {
+  foreach name $names {
+    dict set rank [string map {\\ {}} $name] [lsearch $order $group]
+  }
+}
 set segments [dict create]
 foreach flop [scan_flops] {
   lassign [center $flop] x y
-  dict lappend segments [expr {2 * [column_of $x] + ($y > $spine_middle ? 1 : 0)}] $flop
+  set name [string map {\\ {}} [$flop getName]]
+  set group [expr {[dict exists $rank $name] ? [dict get $rank $name] : 2}]
+  dict lappend segments [expr {2 * [column_of $x] + ($y > $spine_middle ? 1 : 0)}] $group $flop
 }
+set band [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set ranked [llength [dict keys $rank]]
+puts "scan: $ranked top flops ordered by clock group"
 set runs [dict create]
 dict for {index members} $segments {
-  set k 0
-  foreach run [chain_groups $members $chains] {
-    dict set runs $index $k $run
-    incr k
+  set ordered {}
+  for {set group 0} {$group < [llength $order]} {incr group} {
+    set flops {}
+    foreach {flop_group flop} $members {
+      if {$flop_group == $group} {
+        lappend flops $flop
+      }
+    }
+    lappend ordered {*}[clock_order $flops $band]
+  }
+  set size [expr {int(ceil([llength $ordered] / double($chains)))}]
+  for {set k 0} {$k < $chains} {incr k} {
+    dict set runs $index $k [lrange $ordered [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
   }
 }
 

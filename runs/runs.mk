@@ -30,3 +30,26 @@ top-paths:
 	@$(call run_record,top_paths,$(TOP_ROUTE_ENV) REPORTS=$(RUNS_OUT) DB_IN=$(TOP_PATHS_DB) \
 	  PORTS='$(FLAT_PATHS_INPUTS) $(FLAT_PATHS_OUTPUTS)' RESULTS=$(RUNS_OUT)/top_paths.txt \
 	  $(call layout,runs/top_paths.tcl,$(RUNS_OUT)/top_paths.log))
+
+# each group of clock sinks against the clock plan's windows, flat at
+# every corner, on the sign-off runs
+CLOCK_GROUP_CORNERS ?= SS TT FF
+.PHONY: clock-groups
+clock-groups:
+	@mkdir -p $(RUNS_OUT); status=0; for corner in $(CLOCK_GROUP_CORNERS); do \
+	  CORNER=$$corner PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=$(TOP_SDC) WINDOWS=checks/clock_windows.txt \
+	    $(call layout,checks/clock_groups.tcl,$(RUNS_OUT)/clock_groups_$$corner.log) || status=1; \
+	  grep -E '^(reference|group|pass|FAIL) ' $(RUNS_OUT)/clock_groups_$$corner.log || { echo "FAIL clock groups $$corner: no figures"; status=1; }; \
+	done; exit $$status
+
+# a routed stage's netlist and parasitics, extracted as the sign-off command
+# does, so that the flat checks above can judge a trial before sign-off
+TRIAL_DB ?= $(TOP)/9_route.odb
+TRIAL_OUT ?= build/trial
+.PHONY: trial-parasitics
+trial-parasitics:
+	@mkdir -p $(TRIAL_OUT)
+	@$(TOP_ENV) DB_IN=$(TRIAL_DB) OUT=$(TRIAL_OUT) $(call layout,runs/trial_netlist.tcl,$(TRIAL_OUT)/netlist.log)
+	@OUT=$(TRIAL_OUT) PARTITION_LEF=$(PART)/teq_partition.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -threads $(THREADS) -exit runs/trial_parasitics.tcl > $(TRIAL_OUT)/parasitics.log 2>&1
+	@test -s $(TRIAL_OUT)/parasitics/SS.spef || { echo "FAIL trial parasitics: see $(TRIAL_OUT)"; exit 1; }

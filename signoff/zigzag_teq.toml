@@ -69,3 +69,19 @@ driver = "BUFx4_ASAP7_75t_L"
 name = ["scan_out*"]
 output_pct = [0.0, 10.0]
 load_ff = 10.0
+
+# release 1.4's own goals for the top: area and power given back by the
+# hold buffers that the clock plan removes, and a bound on the clock tree
+# that buys them (Zigzag-TEQ run record, section Clock plan of release 1.4)
+[[goal]]
+figure = "cell_area_um2"
+max = 9800.0
+
+[[goal]]
+figure = "top_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.77
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.87

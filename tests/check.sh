@@ -92,6 +92,22 @@ port_budget_or_pending() {
     echo "PENDING port budget: $(grep '^port_budget ' signoff/pending | cut -c1-160)"
 }
 
+# The clock bound check passes as pending only while signoff/pending lists
+# it, every corner and the scan_out delay were read, and the only bounds
+# passed are early edges of the clk pins: late edges and scan_out kept.
+clock_bounds_or_pending() {
+    make -s clock-bounds FLAT_OUT="$1" > "$1/clock_bounds.txt" 2>&1 && { cat "$1/clock_bounds.txt"; return 0; }
+    cat "$1/clock_bounds.txt"
+    grep -q '^clock_bounds ' signoff/pending || return 1
+    [ "$(grep -cE '^(FAIL )?clk pin (SS|TT|FF): ' "$1/clock_bounds.txt")" -eq 3 ] || return 1
+    grep -qE '^scan_out least delay: ' "$1/clock_bounds.txt" || return 1
+    if grep -E '^FAIL ' "$1/clock_bounds.txt" | grep -vE '^FAIL (clk pin|clock bounds: [0-9]+ figures)' | grep -q .; then
+        return 1
+    fi
+    grep -E '^FAIL clk pin ' "$1/clock_bounds.txt" | awk '{ if ($7 + 0 > $12 + 0) bad = 1 } END { exit bad }' || return 1
+    echo "PENDING clock bounds: $(grep '^clock_bounds ' signoff/pending | cut -c1-160)"
+}
+
 # flow at full size through detailed routing, both levels, and the checks
 # on its layouts
 flow_lane() {
@@ -124,7 +140,7 @@ flow_lane() {
     together \
         "faults_clock_tree env CLOCK_TREE_PART=$out/layout_partition CLOCK_TREE_TOP=$out/layout_top CLOCK_TREE_OUT=$out/clock_tree make -s clock-tree-faults" \
         "faults_port_budget make -s port-budget-faults FLAT_PART=$out/layout_partition FLAT_TOP=$out/layout_top FLAT_OUT=$out/flat" \
-        "clock_bounds make -s clock-bounds FLAT_OUT=$out/flat" \
+        "clock_bounds clock_bounds_or_pending $out/flat" \
         "faults_budget_kept make -s budget-kept-fault FLAT_OUT=$out/flat" \
         "faults_clock_bounds make -s clock-bounds-fault FLAT_OUT=$out/flat"
     wait $proofs

@@ -191,19 +191,23 @@ $(eval $(call stamp,$(TOP)/6_placed.stamp,$(TOP)/5_repair.odb flow/detail_place.
 $(TOP)/6_placed.odb: $(TOP)/6_placed.stamp
 	$(TOP_ENV) DB_IN=$(TOP)/5_repair.odb DB_OUT=$@ $(call layout,flow/detail_place.tcl,$(TOP)/6_placed.log)
 
-# top clock tree on the planned trunk, routing and fill; each group of the
-# top's registers gets its latency against the partitions' mean register
-# arrival at SS, and clock gates with many registers a larger cell
-# (Zigzag-TEQ plan, section Clock, reset, scan and modes)
+# top clock tree on the planned trunk, routing and fill. Each group of the
+# top's registers may get a latency against the partitions' mean register
+# arrival at SS; release 1.4 builds them all at 0, since latencies on purpose
+# cost more clock power than the hold buffers they save. Clock gates with
+# many registers get a larger cell, and hold is padded to a margin that
+# covers the flow's extraction reading the tree faster than sign-off's
+# (Zigzag-TEQ plan, section Clock, reset, scan and modes).
 TOP_HOOKS ?= tools/top_hooks.tcl
-CLOCK_GROUP_LATENCY ?= capture -25 launch 0 both -5 gated -5 other -5
-TOP_CLOCK_SKEW ?= 25
-TOP_CLOCK_SLEW ?= 45
+CLOCK_GROUP_LATENCY ?= capture 0 launch 0 both 0 gated 0 other 0
+TOP_CLOCK_SKEW ?= 40
+TOP_CLOCK_SLEW ?= 60
+TOP_HOLD_MARGIN ?= 10
 CLOCK_GATE_LOADS ?= 16
 CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_L
 CLOCK_SETTINGS = CLOCK_GROUP_LATENCY='$(CLOCK_GROUP_LATENCY)' \
   CLOCK_GATE_LOADS=$(CLOCK_GATE_LOADS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL)
-TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=5 SETUP_MARGIN=5 CLOCK_SKEW=$(TOP_CLOCK_SKEW) CLOCK_SLEW=$(TOP_CLOCK_SLEW) \
+TOP_ROUTE_ENV = $(TOP_ENV) CORNERS='SS FF' HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=5 CLOCK_SKEW=$(TOP_CLOCK_SKEW) CLOCK_SLEW=$(TOP_CLOCK_SLEW) \
   PARTITION_BUDGET_VIEWS=$(PART)/teq_partition_budget TOP_HOOKS=$(TOP_HOOKS)
 TOP_ROUTE_COMMON := $(TOP_COMMON) $(PART)/teq_partition_fast.lib $(BUDGET_VIEWS) flow/reports.tcl $(LAYOUT_HOOKS) $(TOP_HOOKS)
 

@@ -432,23 +432,93 @@ Clock, reset, scan and modes
 There is one clock, ``clk``, and no asynchronous domain. It enters at the
 lower-left corner, climbs on M7 over ``u_part0`` to the spine, runs along the
 spine to its centre, and is spread by a balanced H-tree to four column taps.
-Each tap feeds its column's spine registers, and the tree builder balances
-them to the partitions' registers. The partitions' ``clk`` pins hang on a
-tree of their own from the H-tree's middle buffer, two levels like the
-taps', with a tap at each column, so that the eight pins arrive together
-within the partition set's latency bracket (section Clock latency). The
-tree builder never sees it. Clock gates are placed at the centre of their
-registers before the tree is built. In run R5 the pins are reached at
-317.1 to 365.8 ps at SS, early to late with the derates, up to 5.8 ps past
-the bracket's late edge, and the partition's
-own tree adds a mean of 159.6 to 192.5 ps (early to late) behind its pin,
-against 650 ps allowed through both levels. The top's spine registers are
-balanced to the partitions' internal insertion to keep skew through the
-hierarchy within 120 ps. Insertion is the latest clock arrival at any flop
-or SRAM clock pin of the top and all eight partitions, and skew is that
-arrival less the earliest, both nominal at one corner. On-chip variation is
-left to the 5% derates of the timing checks, which credit the tree's common
-part, and is not counted into the skew a second time.
+Each tap feeds its column's spine registers. The partitions' ``clk`` pins
+hang on a tree of their own from the H-tree's middle buffer, two levels like
+the taps', with a tap at each column, so that the eight pins arrive
+together. The tree builder never buffers it, but it takes each pin's arrival
+through it, with the partition's mean register insertion from its view, as
+the point that the top's registers are balanced to. Clock gates are placed
+at the centre of their registers, and gates with 16 registers or more are
+sized up, before the tree is built.
+
+The top's registers fall into groups by what they meet, found by query in
+the netlist (``flow/clock_groups.tcl``). Capture registers take partition
+outputs or chip data inputs, launch registers drive partition inputs or
+chip data outputs, gated registers sit behind a clock gate, and the rest are
+other registers. No register is both capture and launch in this netlist; a
+register that were both could meet neither bound below and would be padded
+on its capture side. The tree builder balances every group to the
+partitions' mean register arrival, since the partitions' budget views give
+the mean insertion as their clock tree path. Each group may also get a
+latency against that mean (``CLOCK_GROUP_LATENCY``), which the builder
+builds as skew. Release 1.4 builds every group at 0: in its trials, latencies
+that put the capture registers 25 ps early saved about 930 hold buffers but
+cost 300 to 600 more tree buffers, 2.1 mW more clock power in the workload
+run, against 0.06 mW that the saved buffers drew (Zigzag-TEQ run record,
+section Release 1.4 clock plan).
+
+Each group has bounds from the requirement that binds it. Figures are late
+arrivals in ps against the partitions' mean register arrival. The partitions'
+registers lie within -22 to +18 ps of their mean at SS and -12 to +13 ps at
+FF (release 1.3, flat and nominal).
+
+The partition set counts an output's least delay ``d`` from the mean late
+register arrival, and the budget view launches it from the clk pin's early
+edge with the pin spread added back, so in the top's own timing a capture
+register holds without padding if it is clocked no later than ``w - d -
+h`` after the partitions' mean, where ``w`` is the wire from pin to register
+(about 2 ps) and ``h`` its hold time (6.5 ps at FF). The hold uncertainty
+stands on both sides and cancels. Common-path credit, up to 14 ps where the
+register shares the H-tree with the pin tree, comes on top and is left as
+margin.
+
+================= ======== ==================
+Output            ``d``    Capture register
+================= ======== ==================
+``blk_room``      18 ps    at most -22.5 ps
+``sts_*``         10 ps    at most -14.5 ps
+``dcs_*``         8 ps     at most -12.5 ps
+``ext_*``         5 ps     at most -9.5 ps
+``lms_*``         4 ps     at most -8.5 ps
+================= ======== ==================
+
+An input's least delay ``d`` counts from the same mean to the earliest
+arrival at the leaf behind the pin, so a launch register holds it if it is
+clocked at least ``d - q - w`` after the mean, where ``q`` is its clock to
+output (about 28 ps at FF) and ``w`` the wires and gates on to the leaf.
+In release 1.2 at FF these were 6.1 ps (``blk_abort``) to 20.1 ps
+(``rst_n``), which puts the launch registers of those paths at -14 to +3 ps
+or later; ``cfg_*`` (44 ps) binds most. The port budget check measures every
+least delay directly and is the judge of these bounds.
+
+The skew through the hierarchy at SS is held to 80 ps. It counts the
+latest late arrival against the earliest early arrival, and one pin's early
+and late nominal arrivals lie 15 to 28 ps apart, so every sink's late
+arrival must fall within a span of 52 to 65 ps, the partitions' 40 ps
+included. The union of the groups, not each group alone, must meet it, and
+``make clock-tree`` judges it. The capture bound pulls that span down and
+the launch bound up, so with every group built at 0 the capture and launch
+bounds are met by padding where the tree leaves a register outside them.
+
+``make clock-groups`` measures each group's arrivals flat at SS, TT and FF
+against the bounds on a sign-off run (capture at most -8.5 ps, launch at
+least -14 ps, every top group within -47 to +43 ps at SS and scaled by the
+partitions' mean insertion at TT and FF, 0.79 and 0.63 of SS), and the
+record keeps them.
+
+Insertion is the latest clock arrival at any flop or SRAM clock pin of the
+top and all eight partitions, and skew is that arrival less the earliest,
+both nominal at one corner. On-chip variation is left to the 5% derates of
+the timing checks, which credit the tree's common part, and is not counted
+into the skew a second time.
+
+Hold is repaired once, on extracted wires after detailed routing, and pads
+only the ends that miss the margin of 10 ps (the flow's extraction reads
+the tree up to 5 ps faster than sign-off's). The rounds of repair that
+follow close setup alone, and a last pass takes the few ends that
+rerouting moved. The setup repair after the tree and on global routes pads,
+on its own, ends that miss hold by far on estimates, chiefly the first flop
+behind each chip ``scan_in`` (143 and 65 buffers in release 1.4's build).
 
 ``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
 pipeline of three stages, the same depth to every partition, and reaches the
@@ -536,12 +606,22 @@ Constraints
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV. The sample link has an input delay of 320 ps and the decision link an
 output delay of 445 ps, both from the mean clock arrival at the registers.
-The top's least input delay is -40 ps on the sample link and the scan
-inputs, tighter than the specified 0: the top's own timing takes the mean
-over the spine's registers, flat timing over every register, the
-partitions' too, and the layout's tree holds the skew between the two
-groups to 40 ps. In run R3, with a least delay of 0, the two means lay
-12.2 ps apart at SS and hold on the sample link failed flat by 7.5 ps.
+The top's least input delay is -15 ps on the sample link and the scan
+inputs, tighter than the specified 0. The top's own timing takes the mean
+clock arrival over the spine's registers, flat timing over every register,
+the partitions' too. Flat hold on an input is harder than the top's own only
+where the spine's mean lies after the mean over every register, and by that
+difference, which is 0.85 times the spine's offset from the partitions'
+mean (71,912 of the 84,496 registers are the partitions'). The groups'
+latencies put the spine's mean before the partitions' at every corner
+(Zigzag-TEQ run record, section Release 1.4 clock plan), so no input
+needs a least delay under 0 for flat timing. The least delay of -15 ps is
+kept as a margin: it covers a spine mean of up to 17.6 ps after the
+partitions'. In run R3, with a least
+delay of 0 and the spine clocked late, the two means lay 12.2 ps apart at
+SS and hold on the sample link failed flat by 7.5 ps. Until release 1.3 the
+least delay was -40 ps, from a tree that held the two register groups within
+40 ps of each other.
 
 One partition constraint set serves all eight instances. It was first
 written from the registered boundary, with 60% of the period outside every

@@ -85,13 +85,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 set_dont_touch [get_nets $pin_nets]
 
-# Each group of the top's registers gets a latency on its clock pins
+# Each group of the top's registers may get a latency on its clock pins
 # against the partitions' mean register arrival at SS, which the tree
 # builder turns into skew (Zigzag-TEQ plan, section Clock, reset, scan and
-# modes): registers that capture partition outputs or chip inputs come
-# early for hold, those that launch into partition inputs or chip outputs
-# late. Where the tree lands as a whole is the builder's own choice, so the
-# groups' arrivals against the partitions' are printed for the run record.
+# modes). Where the tree lands as a whole is the builder's own choice, so
+# the groups' arrivals against the partitions' are printed for the record.
 source [file dirname [info script]]/clock_groups.tcl
 source $::env(TOP_HOOKS)
 set groups [clock_group_members]

@@ -160,7 +160,7 @@ BUDGET_VIEWS := $(foreach name,slow fast,$(foreach analysis,min max,$(PART)/teq_
 
 # top layout, with the partitions as macros; the partitions' clk pins hang
 # on a tree of their own whose taps are PIN_TAP_CELL
-PIN_TAP_CELL ?= BUFx10_ASAP7_75t_L
+PIN_TAP_CELL ?= BUFx8_ASAP7_75t_L
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
   PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL)

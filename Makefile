@@ -223,9 +223,17 @@ $(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route_t
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route_top.tcl,$(TOP)/9_route.log)
 
-$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_route.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+# the last hold misses that sign-off's extraction finds, by ECO on the
+# routed top
+HOLD_ECO_ENDS ?= flow/hold_eco_ends.txt
+$(eval $(call stamp,$(TOP)/9_eco.stamp,$(TOP)/9_route.odb flow/hold_eco.tcl $(HOLD_ECO_ENDS) $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
+	$(TOP_ROUTE_ENV) HOLD_ECO_ENDS=$(HOLD_ECO_ENDS) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ \
+	  $(call layout,flow/hold_eco.tcl,$(TOP)/9_eco.log)
+
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_eco.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(TOP)/final.log)
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/9_eco.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(TOP)/final.log)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
 
 TOP_LEFS := $(PLATFORM_LEFS) $(PART)/teq_partition.lef

@@ -9,8 +9,11 @@ rows C1 to C5 from a second reading of the same plan, rows N1 to N15 from
 the review of the revised plan, row S1 from a review of the design after
 RTL freeze, row S2 from a review of the interface as changed for S1, and
 rows T1 to T7 from a review of release 1.1 (run R4), rows U1 to U3 from a
-review of release 1.2 (run R5), and rows E1 to E3 from the review of the
-read and clear command that release 1.3 adds as an ECO.
+review of release 1.2 (run R5), rows E1 to E3 from the review of the
+read and clear command that release 1.3 adds as an ECO, rows K1 to K5 from
+the review of release 1.4's plan before it was filed, and rows V1 to V11
+from an independent review of its clock plan, read before the release's
+tree was chosen.
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -245,3 +248,83 @@ partition's outline, RTL, layout and views stay as they were.
      - serious
      - ``SYNDROME_FAILS`` is not clearable, nor are ``TURNAROUND_MAX`` and ``PORT_ERRORS``, the fault indicator. Opcode 3 to them is answered as a read, clears nothing and counts in ``CFG_ERRORS``.
      - Bench case ``clear``: opcode 3 to 0x34, 0x36, 0x3D and a tap register, each answered, the counter not cleared, and ``CFG_ERRORS`` counted.
+   * - K1
+     - One arrival target for a column cannot serve both port directions at FF: a ``dcs_data`` bit without its buffers held about -35 ps in the top's timing, and its launch register's inputs keep their least delays only if it comes no more than about 13 ps earlier.
+     - serious
+     - The top's registers are grouped by query into capture, launch, gated and other registers, each with its own bounds and an optional latency (Zigzag-TEQ plan, section Clock, reset, scan and modes).
+     - ``make clock-groups`` on the trial and release runs, and ``make hold-buffers`` by class (Zigzag-TEQ run record, section Release 1.4 clock plan).
+   * - K2
+     - The partitions' mean and the column clock grow differently from FF to SS, so a window met at SS alone misses at FF.
+     - moderate
+     - Bounds at SS, TT and FF; the tree is judged flat at each corner; the least input delay is derived over the three corners.
+     - ``make clock-groups``, ``make port-budget`` and ``make flat-timing`` at SS, TT and FF.
+   * - K3
+     - A larger tree can eat the power saving of the removed hold buffers.
+     - moderate
+     - Own power and clock power are goals of the top's configuration; latencies on purpose are left at 0, because in a trial they cost 2.1 mW of clock power for 0.06 mW of saved hold buffer power.
+     - The sign-off command's ``goals``, with the removed buffers' own power from release 1.3's workload run (0.79 mW) beside it.
+   * - K4
+     - The clk bracket could not fail, since the budget comparison only reports items already missed.
+     - moderate
+     - ``checks/clock_bounds.py`` holds the pins' early and late edges and the ``scan_out`` least delay to fixed bounds.
+     - ``make clock-bounds`` and its fault case ``make clock-bounds-fault`` in the landing checks and in ``make signoff``.
+   * - K5
+     - Folding release 1.3's change alone turns the landing checks red.
+     - serious
+     - One landing folds the patches, drops the ECO stage, and points the landing checks at the top rebuilt from the folded sources.
+     - Landing checks on the folded head.
+   * - V1
+     - Capture bound sign. The plan's first bound added the least output delay and took off the hold uncertainty, which gives -8.5 ps for ``lms_*`` only; the hold uncertainty cancels and the least delay counts against the register, so ``blk_room`` binds at -22.5 ps.
+     - serious
+     - Bound per interface, ``w - d - h`` (Zigzag-TEQ plan, section Clock, reset, scan and modes).
+     - ``make clock-groups`` reports capture registers against -8.5 ps; hold buffers on partition outputs by class.
+   * - V2
+     - Windows met group by group still allow more than 80 ps of skew, and the early to late gap at one pin is up to 27.6 ps, not 15.
+     - serious
+     - The skew is judged over the union of every sink by the clock tree check; the plan gives the span with the measured gap of 15 to 28 ps.
+     - ``make clock-tree`` at SS.
+   * - V3
+     - Hold between the top's own groups is not a stated requirement: a capture register 20 ps early feeds an ``INVx1`` into a later register (-89.2 ps on global routes).
+     - moderate
+     - With every group built at 0 the groups lie within a few ps of each other on average; the remaining top-to-top padding is counted as its own class.
+     - ``make hold-buffers`` class top registers to D.
+   * - V4
+     - The -15 ps least input delay is not held by anything: windows met in full allow a spine mean 37 ps after the partitions'.
+     - moderate
+     - The plan ties -15 ps to the spine's measured mean, which lies before the partitions' at every corner in release 1.4.
+     - ``make clock-groups`` means; flat hold on ``smp_*`` and ``scan_in`` in ``make flat-timing``.
+   * - V5
+     - Scan links between groups are not planned: a run of capture registers ends on a partition's ``scan_in``, and ``scan_in[0]`` to ``u_column0.blk_data[4]/SI`` missed hold by 127.8 ps on global routes.
+     - moderate
+     - Open. The segments run from the latest group to the earliest, so only run ends meet an earlier clock; the first and last flop of a run are not chosen by group.
+     - Port budget ``scan_in`` and ``scan_out`` items in both modes; hold buffers class top registers to SI.
+   * - V6
+     - Hold is repaired before routing although the plan says it is not: the setup repair padded 136 and 121 ends on estimates.
+     - moderate
+     - The plan says so: the tool's setup repair pads ends that miss hold by far (95 and 91 buffers in run T28, mostly behind chip ``scan_in``). No option to stop it was found.
+     - RSZ-0032 lines in the tree and global route logs.
+   * - V7
+     - The launch bound of -2 ps pairs figures of different paths; ``rst_n`` needs about +5 ps and ``cfg_*`` about +10 ps.
+     - moderate
+     - Bound per interface, ``d - q - w``; the port budget check measures each least delay and judges.
+     - ``make port-budget`` least delays at FF.
+   * - V8
+     - Setup on partition outputs is not a bound: a capture register moved early by the window's low edge can use up ``lms_*`` headroom of 8.1%.
+     - moderate
+     - With every group at 0 the capture registers are not moved early on purpose; the shares are measured.
+     - ``make port-budget`` setup shares.
+   * - V9
+     - The windows do not carry the sign-off command's port register limit of 44.4 ps from the top's mean.
+     - moderate
+     - Met with every group at 0; the sign-off command judges it.
+     - Sign-off ``clocks`` group.
+   * - V10
+     - The ``both`` group has no possible window, and the partitions' group is not checked.
+     - minor
+     - The plan says a register in both would be padded on its capture side; none exists, and the check prints the group's count.
+     - ``make clock-groups`` prints ``both`` with its count.
+   * - V11
+     - The plan cites a record section that did not exist.
+     - minor
+     - Written (Zigzag-TEQ run record, section Release 1.4 clock plan).
+     - Read.

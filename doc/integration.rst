@@ -17,7 +17,10 @@ placement and clock tree are release 1.2's. The change adds 347 cells in
 free sites of the spine beside the status unit's registers, and no cell of
 release 1.2 moves or goes. The figures of this document are release 1.2's
 (run R5) where release 1.3 leaves them as they were, and run R6's where the
-ECO'd top gives its own.
+ECO'd top gives its own. The head of the repository folds release 1.3's
+change into the sources and rebuilds the top under release 1.4's clock
+plan; its views are not released yet, and this document describes release
+1.3 until release 1.4's are built.
 
 Placement
 ---------
@@ -267,11 +270,10 @@ Views
 
 ``make handoff`` builds every view below into ``build/handoff`` from the
 flow's final databases and the sign-off runs' parasitics, after ``make
-signoff`` (or the flow and both sign-off runs) has produced them. For
-release 1.3, ``make eco-handoff`` builds the same views into
-``build/handoff_eco`` with the ECO'd top's database and sign-off run in
-place of release 1.2's top, and ``make eco-handoff-check`` reads them back;
-``make signoff`` runs both. ``make
+signoff`` (or the flow and both sign-off runs) has produced them. Release
+1.3's views come from its commit (d36db25), where ``make eco-handoff``
+builds them into ``build/handoff_eco`` with the ECO'd top's database and
+sign-off run, and ``make eco-handoff-check`` reads them back. ``make
 handoff-check`` reads each view back once in the layout tool and fails on a
 warning while a view is read, on a missing or changed file, and on the checks
 listed in the table.

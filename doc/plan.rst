@@ -518,7 +518,9 @@ the tree up to 5 ps faster than sign-off's). The rounds of repair that
 follow close setup alone, and a last pass takes the few ends that
 rerouting moved. The setup repair after the tree and on global routes pads,
 on its own, ends that miss hold by far on estimates, chiefly the first flop
-behind each chip ``scan_in`` (143 and 65 buffers in release 1.4's build).
+behind each chip ``scan_in`` (95 and 91 buffers in run T28). Two ends that
+sign-off's extraction still times short get one buffer each by an ECO on
+the routed top (``flow/hold_eco_ends.txt``).
 
 ``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
 pipeline of three stages, the same depth to every partition, and reaches the

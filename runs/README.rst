@@ -282,6 +282,42 @@ repaired.
      -
      -
      - every instance and the top positive, both modes, SS and FF
+   * - T0
+     - b56961b
+     - top from the folded sources with release 1.2's clock plan, sign-off layout groups
+     - +13.8
+     - 0
+     - -0.9 (FF)
+     - 17 / 117 edges
+     - 0
+     - 12,981 hold buffers
+   * - T8
+     - trial
+     - top, one hold pass on extracted wires
+     - +6.5 (flow)
+     - 0
+     - +4.3 (flow)
+     -
+     -
+     - 2,258 hold buffers
+   * - T13
+     - trial
+     - top with latencies on purpose, whole sign-off run stopped after power
+     - +7.8 (flow)
+     - 0
+     - -3.0 (FF)
+     -
+     -
+     - 1,896 hold buffers, clock tree 7.52 mW
+   * - T28
+     - 8773c1d
+     - head's top, whole sign-off run but the DRC deck
+     - +25.2
+     - 0
+     - +0.9 (FF)
+     - 8 / 81 tracks
+     - not run
+     - 9,400.6 um2 cells, 2,912 hold buffers; skew 101.0 ps at SS
 
 Records
 -------
@@ -296,4 +332,5 @@ Records
 - Partition clock pins and budget views (C1 to C8)
 - Hand-off SDC
 - ECO of the read and clear command (E1 to E4)
-- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5) and 1.3 (R6)
+- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5) and 1.3 (R6), and release 1.4's
+  clock plan (T0 to T28)

@@ -1,6 +1,303 @@
 Releases
 ========
 
+Release 1.4 clock plan
+----------------------
+
+Release 1.4 rebuilds the top from its RTL, with release 1.3's read and
+clear folded into the sources, under a new clock plan (Zigzag-TEQ plan,
+section Clock, reset, scan and modes). The partition is not changed: its
+flow rebuilds its GDS, LEF and three timing views with release 1.3's
+checksums. Release 1.4's own ``make signoff`` and ``make release`` from a
+clean clone are still to be run; run T28 below is the sign-off command's run
+on the head's top.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Release 1.2 clocked the spine's registers late for three reasons, each
+seen on the stage databases of the folded sources with release 1.2's plan
+(run T0):
+
+- The partitions' clk pins hung on the column taps while the tree was
+  built, with the latest register's insertion from the view (about 236 ps at
+  SS), so the spine was balanced to the partitions' latest register, not
+  their mean: after the tree the spine's groups stood 59 to 68 ps after the
+  partitions' mean on placement estimates at SS.
+- On global routes the tree read 25 to 30 ps later against the pins than it
+  came out routed, and the hold repair there padded 11,168 ends against that
+  reading (it stopped at its buffer limit).
+- The routed repair, which repairs hold in rounds with rerouting, padded
+  each end by about three times what one pass on the same extracted wires
+  asks.
+
+The fix moves the clk pins to their own tree before the tree is built and
+holds every net of it, so that the builder takes each pin's arrival through
+that tree, and gives the pins' clock tree path as the partitions' mean
+insertion in the budget views. Hold is repaired once after detailed
+routing on extracted wires, and the rounds that follow repair setup alone.
+Clock gates with 16 registers or more are sized up to ICGx5, and scan
+segments run from the latest group of registers to the earliest.
+
+Trials
+~~~~~~
+
+Each trial ran the top's flow from the floorplan or the tree to detailed
+routing. Arrivals are late, in ps against the partitions' mean register
+arrival at SS, on placement estimates after the tree (the tree step prints
+them) or flat on the routed trial. The flat trials took parasitics from
+``make trial-parasitics``, which reads the clk pins about 10 ps earlier than
+the sign-off command's extraction does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Trial
+     - Change
+     - Tree (spine groups)
+     - Outcome
+   * - T0
+     - release 1.2's plan on the folded sources
+     - +59 to +68 after the tree
+     - 12,981 hold buffers; skew 131.5 ps at SS (sign-off run of the
+       layout groups); hold -0.9 ps at FF
+   * - T1
+     - budget views with the mean insertion, no hold repair on global
+       routes, latencies -25 / +25 ps on capture / launch
+     - +59 to +116, later than T0
+     - 10,805 hold buffers
+   * - T2
+     - clock gates of 16 registers or more sized to ICGx5
+     - +47 to +101
+     - the deepest gated branches 15 ps shorter
+   * - T3
+     - clk pins on their own tree before the tree is built
+     - groups on target, but the builder buffered the pins' tree
+     - pins 58 ps late
+   * - T4
+     - the pins' tree held
+     - -17 (capture) to +36 (launch), on target
+     - 8,673 hold buffers, routed repair in rounds
+   * - T5
+     - LVT buffers alone in the tree
+     - +17 to +70, the builder off by 15 to 31 ps
+     - dropped
+   * - T6, T7
+     - scan segments by group, chip ports in the groups, least input
+       delay -15 ps
+     - as T4
+     - 6,406 and 5,832 hold buffers
+   * - T8
+     - one hold pass on extracted wires, rounds for setup only
+     - as T7
+     - 2,258 hold buffers
+   * - T9 to T13
+     - latencies, slew and skew limits of the tree
+     - the builder lands about 15 ps late or 20 ps early of what is asked,
+       depending on the placement
+     - 1,896 to 2,440 hold buffers, skew 75 to 107 ps at SS (trial
+       parasitics)
+   * - T13 sign-off
+     - T13 (latencies -25 / 0 / -5 ps), the chosen build at first
+     - -25 to +3
+     - 1,896 hold buffers; hold -3.0 ps at FF (43 ends); clock tree
+       1,287 cells and 7.52 mW against 5.38 mW, the top's own power
+       23.23 mW against 21.77 mW; stopped after its power step
+   * - T14 to T25
+     - the pins' tree: tap cell, a root buffer, a tap offset, a third
+       level, leaf cells by column
+     - mixed
+     - pins moved 10 to 40 ps with each change, and a column by up to 9 ps
+       from one placement to the next; none kept
+   * - T26
+     - every group at latency 0, slew 60 ps and skew 40 ps limits, hold
+       margin 10 ps
+     - -21 to -8
+     - sign-off passes slack; clk pins 1 to 3 ps before the set's early
+       edges at every corner; 2,825 hold buffers; stopped before DRC to
+       try the pins once more
+   * - T27
+     - T26 with BUFx8 pin taps (the trial parasitics put the pins 5.6 ps
+       later at FF)
+     - -16 to -8
+     - pins inside the clock bounds; hold -4.3 and -2.2 ps at FF on two
+       ends from ``u_distributor.link_data`` to ``bus_data``, which the
+       flow's extraction gave 10 ps or more
+   * - T27, margin 15 ps
+     - hold margin 15 ps
+     - as T27
+     - 4,912 hold buffers; not kept
+   * - T27, spine margin
+     - 6 ps more hold uncertainty on the spine's non-capture registers
+     - as T27
+     - 5,819 hold buffers; not kept
+   * - T28
+     - T27 with a hold ECO stage that pads the two ends by one HB1xp67
+       each
+     - -16 to -8
+     - the head's build, below
+
+T13's latencies saved about 930 hold buffers against T26, which drew
+0.06 mW in the workload run, and cost 300 to 600 more tree buffers and
+2.1 mW. Release 1.4 therefore builds every group at 0 (review row K3).
+
+Run T28
+~~~~~~~
+
+T28 is the sign-off command's run on the head's top (commit 8773c1d, the
+build that ``make top-final`` gives from it) with every check but the DRC
+deck, which takes most of a top run and is left to release 1.4's
+``make signoff``. Flat figures take release 1.3's partition sign-off run for
+the partitions, which is the same layout.
+
+T28's verdict is SIGNOFF FAIL on ``levels`` alone: the partition's sign-off
+report in the build folder says PASS but predates the fold of
+``rtl/teq_config_status.v`` into the sources, which the partition's RTL set
+lists though its netlist does not use it. Every other check run passes:
+slack +25.2 ps setup (SS) and +0.9 ps hold (FF), clocks, electrical, IR,
+routing, LVS, equivalence and ``rtl``, mutants 26 of 30 and 16 of 20, and
+the goals, with 9,400.6 um2 of cell area, 21.15 mW of the top's own power
+and 5.44 mW of clock power. The project's own checks on it: flat timing
+positive in both modes at SS and FF (+14.3 ps setup at SS, +0.9 ps hold at
+FF; least port slack 60.8 ps setup and 34.6 ps hold), the port budget with
+every share and least delay of the set kept but ``scan_out`` (-11.5 against
+-7 ps) and the clk pins' late edges 0.3 to 3.3 ps past the bracket, no
+budget of release 1.3 newly missed, the clock bounds kept (313.3 to 363.3,
+245.5 to 285.3 and 207.9 to 241.8 ps at SS, TT and FF, ``scan_out``
+-11.5 ps), and the clock tree at 553.0 ps of insertion and 101.0 ps of skew
+at SS (``clock_tree_t28.txt``, ``port_budget_check_t28.txt``).
+
+Hold repair, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On one routed database, T6 routed without hold repair, the same margin of
+5 ps gave:
+
+==================================================== ============
+Repair                                               Hold buffers
+==================================================== ============
+rounds with rerouting (release 1.3's routed repair)  8,371
+the same, the kit's hold buffers freed               6,089
+one pass on the extracted wires, hold buffers freed  2,683
+the same, padding only the ends that miss            1,914
+==================================================== ============
+
+Each pass ended with worst hold above the margin after rerouting (6.3 and
+5.1 ps by the flow's extraction). A path from ``u_part0/dcs_data[13]`` that
+one pass would pad by about 3 ps held 48.6 ps at FF after the rounds with
+three buffers (46 ps). The flow's extraction reads some paths between the
+spine's own registers up to 14 ps better than sign-off's, so T28 pads to
+10 ps and mends the two ends that sign-off still found by ECO; a 15 ps
+margin everywhere cost 2,000 buffers more.
+
+Where the hold buffers of T28 sit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-buffers`` on T28's final database counts 2,910 buffers named
+by the repair, and the ECO adds 2 (``hold_buffers_t28.txt``). The setup
+repair after the tree and on global routes placed 95 and 91 of them: it
+pads ends that miss hold by far on estimates, chiefly the first flop behind
+each chip ``scan_in``. The pass on extracted wires placed 2,702 and the
+last pass 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path padded
+     - Buffers
+     - Why it is needed
+   * - partition outputs into capture registers
+     - 1,139 (``ext`` 505, ``dcs`` 472, ``lms`` 138, ``sts`` 20, ``blk``
+       4)
+     - the capture registers stand -37 to +6 ps at FF, above the bounds of
+       -12.5 (``dcs``) and -9.5 ps (``ext``) for many of them
+   * - between top registers, scan
+     - 578
+     - the segments run from the latest group to the earliest, but inside a
+       group the flops are in clock-net order, and leaves of one net differ
+   * - between top registers, D
+     - 483
+     - registers within a group lie up to 60 ps apart at SS, and short
+       paths between groups
+   * - partition inputs
+     - 450 (``pri`` 237, ``blk`` 138, ``scan_in`` 34)
+     - launch registers as early as -37 ps at FF, below the bound of the
+       set's least delays
+   * - chip inputs
+     - 260 (``smp`` 246)
+     - the sample link's registers are capture registers at -16 ps mean,
+       against a least input delay of -15 ps from the spine's mean
+       (-12.9 ps at FF)
+
+Against the goal of 4,000, derived by class: release 1.3's partition
+outputs held 50 to 58 ps over the margin flat after padding, so with the
+capture registers at the partitions' mean about 1,000 of its 8,586 were
+expected to remain; chip inputs about 300 (1,044 against a least delay of
+-40 ps, now -15); between top registers about 1,900, since release 1.3's
+2,892 included those that the global route estimates made; into the
+partitions about 100. That is 3,300, with 700 held back.
+
+Groups against the plan's bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-groups`` on T28 (flat, nominal late arrival against each
+copy's own mean, ps):
+
+========== ============================ ============================ ============================
+Group      SS                           TT                           FF
+========== ============================ ============================ ============================
+partitions -22.6 to +17.5               -15.6 to +13.1               -11.8 to +12.1
+capture    -55.3 to -8.7 (mean -31.2)   -43.1 to +0.0 (mean -21.1)   -37.4 to +5.7 (mean -15.8)
+launch     -54.9 to +12.9 (mean -19.9)  -42.7 to +21.3 (mean -9.8)   -37.0 to +27.1 (mean -4.0)
+gated      -61.2 to +5.6 (mean -28.1)   -49.1 to +22.8 (mean -18.1)  -43.1 to +32.6 (mean -12.5)
+other      -43.4 to -12.2 (mean -29.1)  -33.3 to -2.9 (mean -19.7)   -29.2 to +5.1 (mean -15.1)
+========== ============================ ============================ ============================
+
+Every group but ``other`` falls outside a bound at every corner: the
+capture registers' late end (upper bound -8.5 ps), the launch registers'
+early end (-14 ps), and the gated registers' early end (and late end at
+FF). The padding above is what those registers cost. The spine's mean lies
+before the partitions' at every corner (-28.0 ps at SS, -18.2 at TT,
+-12.9 at FF), so flat hold on the chip inputs is easier than the top's
+own, as the plan's least input delay assumes. The skew through the
+hierarchy is 101.0 ps at SS against the goal of 80 (release 1.3: 102.9 ps),
+from the gated registers' early end to the launch registers' late end.
+
+Power
+~~~~~
+
+The workload run's power by instance (sign-off ``power``, typical corner)
+gives the top's own cells, macros aside:
+
+======================== ============ ============= ========
+Cells                    R6 (mW)      T28 (mW)      Change
+======================== ============ ============= ========
+clock tree buffers       5.38 (737)   5.13 (907)    -0.25
+hold buffers             0.79         0.11          -0.68
+clock gates              0.29         0.31          +0.02
+registers                10.69        10.80         +0.11
+other logic              4.62         4.79          +0.17
+all                      21.77        21.15         -0.62
+======================== ============ ============= ========
+
+The removed buffers' own power in release 1.3's workload run, 0.79 mW for
+12,616 buffers, less what T28's 2,912 draw, gives an expected saving of
+0.68 mW; the measured saving is 0.62 mW. T13's tree with latencies on
+purpose drew 7.52 mW in its tree buffers, 2.1 mW over this one.
+
+Not examined
+~~~~~~~~~~~~
+
+- Why the tree builder lands 15 ps late or 20 ps early of the latencies
+  asked was not traced; the trials show it changes with placement.
+- The flow's extraction reads the clk pins about 10 ps earlier than the
+  sign-off command's, and some paths between spine registers up to 14 ps
+  better; where the two differ was not traced.
+- Shift mode was not timed flat beyond the flat timing and port budget
+  checks.
+- T28 ran no DRC deck; release 1.3's top passed it on its sampled windows.
+
 Release 1.3 (R6)
 ----------------
 

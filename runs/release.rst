@@ -298,6 +298,11 @@ Not examined
   checks.
 - T28 ran no DRC deck; release 1.3's top passed it on its sampled windows.
 
+The landing's checks passed 30 of 30 steps in 1,562 s (26 minutes, within
+the aim of 30) from a clean clone of commit 4a95475 with an empty build
+folder and HOME. Its flow rebuilt T28's top: the clock bound check read the
+same pin edges to the tenth of a picosecond.
+
 Release 1.3 (R6)
 ----------------
 

@@ -657,3 +657,85 @@ to 2.4 ps later than R5's at every corner:
      - 209.2 to 244.3 ps
 
 The misses stay listed in ``signoff/pending`` (``port_budget``).
+
+Head of release 1.4 (run T28)
+-----------------------------
+
+The head's top is rebuilt from the folded sources under release 1.4's
+clock plan (Zigzag-TEQ plan, section Clock, reset, scan and modes); the
+partition and the set are release 1.3's. Run T28 is the sign-off command on
+commit 8773c1d's top, with release 1.3's partition run in all eight places.
+These figures are not a release's.
+
+Flat timing, in slack in picoseconds (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 123.8 / 71.0
+     - 228.1 / 38.4
+     - 4679.8 / 71.0
+     - 4784.1 / 38.4
+   * - ``u_part1``
+     - 76.0 / 75.5
+     - 196.9 / 38.0
+     - 4632.0 / 75.5
+     - 4752.9 / 38.0
+   * - ``u_part2``
+     - 99.3 / 77.6
+     - 205.0 / 39.4
+     - 4655.3 / 77.6
+     - 4761.0 / 39.4
+   * - ``u_part3``
+     - 70.6 / 82.9
+     - 193.1 / 37.7
+     - 4626.6 / 82.9
+     - 4749.1 / 37.7
+   * - ``u_part4``
+     - 147.3 / 97.3
+     - 244.7 / 34.6
+     - 4703.3 / 97.3
+     - 4800.7 / 34.6
+   * - ``u_part5``
+     - 60.8 / 112.9
+     - 193.1 / 39.7
+     - 4616.8 / 112.9
+     - 4749.1 / 39.7
+   * - ``u_part6``
+     - 182.5 / 83.3
+     - 281.7 / 36.8
+     - 4745.4 / 83.3
+     - 4837.7 / 36.8
+   * - ``u_part7``
+     - 84.6 / 81.6
+     - 175.2 / 38.8
+     - 3729.4 / 81.6
+     - 3820.0 / 38.8
+   * - whole run
+     - 14.3 / 19.0
+     - 175.2 / 0.9
+     - 373.7 / 19.0
+     - 556.8 / 0.9
+
+Every figure is positive. The least port setup slack is 60.8 ps at
+``u_part5`` (functional, SS; 80.5 ps in R6) and the least port hold slack
+34.6 ps at ``u_part4`` (FF; 54.2 ps in R6): the capture registers now come
+before the partitions' mean instead of after it, which the set allows. The
+whole run's worst hold (+0.9 ps at FF) lies between the spine's own
+registers.
+
+The port budget check (``make port-budget``,
+``runs/excerpts/port_budget_check_t28.txt``) keeps every share and least
+delay of the set but the ``scan_out`` least delay, -11.5 ps against -7 ps
+(R6: -29.2 ps). The ``clk`` pins arrive at 313.3 to 363.3 ps at SS, 245.5
+to 285.3 ps at TT and 207.9 to 241.8 ps at FF, with derates: every early
+edge of the bracket kept, and the late edges 3.3, 0.3 and 1.8 ps past it
+(R6: 8.2, 4.3 and 4.3 ps). No budget that R6 kept is missed
+(``make budget-kept``), and the pins lie within the clock bounds of release
+1.4 (``make clock-bounds``).

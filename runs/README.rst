@@ -318,6 +318,33 @@ repaired.
      - 8 / 81 tracks
      - not run
      - 9,400.6 um2 cells, 2,912 hold buffers; skew 101.0 ps at SS
+   * - R7 partition
+     - 528554b
+     - release 1.4: GDS, whole sign-off run and release bars: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - 40,305 cells synthesized, 46,590 placed (as R6)
+   * - R7 top
+     - 528554b
+     - release 1.4: GDS, whole sign-off run and release bars: SIGNOFF PASS
+     - +25.2
+     - 0
+     - +0.9 (FF)
+     - 8 / 81 tracks, all with free tracks
+     - 0
+     - 9,400.6 um2 cells, 2,912 hold buffers; skew 101.0 ps at SS (as T28)
+   * - R7 flat
+     - 528554b
+     - flat timing of both levels, port budget, clock bounds
+     - +14.3
+     - 0
+     - +0.9 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF (as T28)
 
 Records
 -------
@@ -332,5 +359,5 @@ Records
 - Partition clock pins and budget views (C1 to C8)
 - Hand-off SDC
 - ECO of the read and clear command (E1 to E4)
-- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5) and 1.3 (R6), and release 1.4's
-  clock plan (T0 to T28)
+- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5), 1.3 (R6) and 1.4 (R7), and
+  release 1.4's clock plan (T0 to T28)

@@ -1,16 +1,116 @@
 Releases
 ========
 
+Release 1.4 (R7)
+----------------
+
+Run R7 is ``make signoff`` and then ``make release`` from a clean clone of
+commit 528554b in the project's work area, with an empty build folder, so
+that the sign-off command's lock check compares the locked files (LOCK PASS
+at both levels). Later commits change only documents, records and the
+tools' notes.
+
+The flow rebuilt both levels from their sources in under four minutes.
+The top's final DEF has the checksum of T28's build (commit 8773c1d, below),
+and the partition's LEF, netlist and three Liberty views have release 1.3's
+checksums. The GDS files differ from earlier builds only in the dates that
+the GDS writer puts in the library and structure headers: with those dates
+blanked, every record of R7's partition GDS equals that of release 1.3's
+build and of T28's, and R7's top GDS equals T28's (a comparison of the
+record streams, run by hand and not kept as a check). The hand-off
+manifest therefore gives the GDS new checksums, and the partition's three
+SPEF files differ from release 1.3's in their ``*DATE`` line alone. The two
+SRAM derate lines of the partition's TT hand-off SDC files come in the other
+order than in release 1.3's files; no other line differs.
+
+``make signoff`` took 102 minutes, 61 of them in the top's DRC on its
+sampled windows, and ended with an error because the port budget check
+fails on the items that stand in ``signoff/pending`` (``scan_out`` and the
+clk pins' late edges at SS, TT and FF); every other step passed. The only
+change in the run's tree is ``runs/signoff.csv``, which the runs' own
+``--record`` writes; the hand-off manifest was written after it and says
+that the tree had uncommitted changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``teq_partition``
+     - ``zigzag_teq``
+   * - sign-off command
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks, ``levels`` and ``goals`` among them
+   * - setup slack, SS
+     - +37.4 ps
+     - +25.2 ps
+   * - hold slack, FF
+     - +12.7 ps
+     - +0.9 ps
+   * - cell area
+     - 7,367.9 um2
+     - 9,400.6 um2 (goal at most 9,800)
+   * - power at the workload
+     - 35.90 mW
+     - 308.35 mW; the top's own 21.15 mW (goal at most 21.77), clock
+       5.44 mW (goal at most 5.87)
+   * - mutants caught
+     - 28 of 30, 17 of 20
+     - 26 of 30, 16 of 20
+   * - DRC
+     - 36 of 160 windows
+     - 330 of 1,650 windows, 3,672 s
+   * - static drop, VDD / VSS
+     - 0.383% / 0.387%
+     - 1.480% / 1.534% (sum 1.863% / 1.921%, ``make ir-sum``)
+   * - hold buffers (``make hold-buffers``)
+     -
+     - 2,910 named by the repair and 2 by the hold ECO
+   * - clock through the hierarchy, SS (``make clock-tree``)
+     -
+     - insertion 553.0 ps, skew 101.0 ps (TT 86.5, FF 85.4)
+
+The project's own checks in ``make signoff``: the hand-off views built from
+R7's databases and read back (``make handoff-check``, every view and
+checksum), flat timing positive in both modes at SS and FF (+14.3 ps setup
+at SS, +0.9 ps hold at FF; least port slack 60.8 ps setup at ``u_part5``
+and 34.6 ps hold at ``u_part4``), the port budget as above, no budget of
+release 1.3 newly missed (``make budget-kept``), the clock bounds kept
+(313.3 to 363.3, 245.5 to 285.3 and 207.9 to 241.8 ps at SS, TT and FF;
+``scan_out`` -11.5 ps), the clock tree within the specification, the
+drops' sum, both floorplans, the four-state run, scan shift over 10,818
+shifts with 84,408 flops on chains, both levels' RTL equivalence, and the
+27 unit runs. Every flat, port budget and clock figure equals T28's to the
+tenth of a picosecond.
+
+Excerpts: ``runs/excerpts/teq_partition_r7.txt`` and
+``runs/excerpts/zigzag_teq_r7.txt`` (sign-off reports, written by
+``runs/excerpt.py``), ``hold_buffers_r7.txt``, ``clock_tree_r7.txt`` (with
+``make clock-groups``, whose groups lie as in T28, below) and
+``port_budget_check_r7.txt``. The hand-off manifest is
+``runs/handoff_manifest_r7.txt``, written by ``flow/manifest.py`` in
+``make handoff``.
+
+The release bars then ran from the same clone, ``make release`` as
+written (8 jobs at the partition, 6 at the top): SIGNOFF PASS at the
+partition with 29 checks and at the top with 30, the lock, the levels,
+the goals and the comparison with ``runs/signoff.csv`` (22 figures at the
+top) among them, in 76 minutes, 58 of them in the top's DRC. No run ran
+out of memory. Excerpts are in ``runs/excerpts/release_teq_partition_r7.txt``
+and ``runs/excerpts/release_zigzag_teq_r7.txt``. The routed picture
+(``doc/images/zigzag_teq_routed.png``) is drawn by ``make pictures`` from
+R7's final DEF.
+
 Release 1.4 clock plan
 ----------------------
 
 Release 1.4 rebuilds the top from its RTL, with release 1.3's read and
 clear folded into the sources, under a new clock plan (Zigzag-TEQ plan,
 section Clock, reset, scan and modes). The partition is not changed: its
-flow rebuilds its GDS, LEF and three timing views with release 1.3's
-checksums. Release 1.4's own ``make signoff`` and ``make release`` from a
-clean clone are still to be run; run T28 below is the sign-off command's run
-on the head's top.
+flow rebuilds its LEF, netlist and three timing views with release 1.3's
+checksums, and its GDS with release 1.3's content (section Release 1.4
+(R7) above). This section records the trials that chose the plan; run T28
+below is the sign-off command's run on the top that release 1.4 then
+rebuilt (run R7).
 
 Cause and fix
 ~~~~~~~~~~~~~
@@ -296,7 +396,7 @@ Not examined
   better; where the two differ was not traced.
 - Shift mode was not timed flat beyond the flat timing and port budget
   checks.
-- T28 ran no DRC deck; release 1.3's top passed it on its sampled windows.
+- T28 ran no DRC deck; R7 ran it on the same top (sampled windows, pass).
 
 The landing's checks passed 30 of 30 steps in 1,562 s (26 minutes, within
 the aim of 30) from a clean clone of commit 4a95475 with an empty build

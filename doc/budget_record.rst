@@ -739,3 +739,17 @@ edge of the bracket kept, and the late edges 3.3, 0.3 and 1.8 ps past it
 (R6: 8.2, 4.3 and 4.3 ps). No budget that R6 kept is missed
 (``make budget-kept``), and the pins lie within the clock bounds of release
 1.4 (``make clock-bounds``).
+
+Release 1.4 (run R7)
+--------------------
+
+Run R7 is release 1.4's ``make signoff`` from a clean clone of commit
+528554b. Its top's final DEF has the checksum of T28's, and its partition
+sign-off run is release 1.4's own. Flat timing, the port budget check, the
+budget comparison with release 1.3 and the clock bounds give every figure
+of the section above to the tenth of a picosecond
+(``runs/excerpts/port_budget_check_r7.txt``,
+``runs/excerpts/clock_tree_r7.txt``), so the tables above are release
+1.4's. The ``scan_out`` least delay and the clk pins' late edges stay
+missed against the set and listed in ``signoff/pending``
+(``port_budget``).

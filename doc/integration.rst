@@ -10,17 +10,15 @@ end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
 to R6 are described in the run table (Runs).
 
-Release 1.3 adds the read and clear command to the top's status unit as an
-ECO on release 1.2's routed top (ECO record). The partition, its GDS, LEF
-and Liberty views, the constraint set, and the top's outline, pins,
-placement and clock tree are release 1.2's. The change adds 347 cells in
-free sites of the spine beside the status unit's registers, and no cell of
-release 1.2 moves or goes. The figures of this document are release 1.2's
-(run R5) where release 1.3 leaves them as they were, and run R6's where the
-ECO'd top gives its own. The head of the repository folds release 1.3's
-change into the sources and rebuilds the top under release 1.4's clock
-plan; its views are not released yet, and this document describes release
-1.3 until release 1.4's are built.
+Release 1.4 (run R7) is described here. It holds release 1.3's read and
+clear command in the top's status unit (Zigzag-TEQ interface, section "Read
+and clear"), folded into the sources, and rebuilds the top from them under
+a new clock plan (Zigzag-TEQ plan, section Clock, reset, scan and modes).
+The partition, its LEF, netlist and Liberty views, the constraint set, and
+the top's outline and pins are release 1.3's; the partition's GDS has
+release 1.3's content, with new dates in its headers. The top's placement
+of cells, clock tree, scan order and hold buffers are new. Figures name
+their run; release 1.3's notes stand at its commit (d36db25).
 
 Placement
 ---------
@@ -126,14 +124,14 @@ in each rail is shared out as below. A sparser bump array raises the top's
 share.
 
 =========== ====== ============================
-Level       Limit  R5, VDD / VSS
+Level       Limit  R7, VDD / VSS
 =========== ====== ============================
-partition   1%     0.38% / 0.39%
-top         2%     1.48% / 1.53%
-sum         3%     1.86% / 1.92%
+partition   1%     0.383% / 0.387%
+top         2%     1.480% / 1.534%
+sum         3%     1.863% / 1.921%
 =========== ====== ============================
 
-The figures are those of the sign-off runs of R5 and of the project's IR sum
+The figures are those of the sign-off runs of R7 and of the project's IR sum
 check on them.
 
 Clock
@@ -158,16 +156,16 @@ partition's views). The top is closed against the partition set with
 these figures (Budget record, section Run R5).
 
 Insertion through both levels, from the top's ``clk`` pin to the latest flop
-or SRAM clock pin in any partition, was 600.6 ps and skew 102.9 ps at SS,
-both nominal (run R5, clock tree check). The limits are 650 ps and 120 ps.
+or SRAM clock pin in any partition, is 553.0 ps and skew 101.0 ps at SS,
+both nominal (run R7, clock tree check; release 1.3: 600.7 and 102.9 ps).
+The limits are 650 ps and 120 ps.
 
 The partition constraint set assumes a source latency at the partition's
 ``clk`` pin, which stands for the top's tree. The table compares that
 assumption with the clock arrival that each instance measured in the top's
 final layout. Arrivals are the early and late values with the 5% derates, in
-ps, at the first buffer behind the pin, from the port budget check on the
-layouts and parasitics of run R5 (``runs/excerpts/clock_arrival_r5.txt``,
-which also gives every tap).
+ps, at the pin, from the port budget check on the layouts and parasitics
+of run R7 (``make port-budget``, which also gives every tap).
 
 .. list-table::
    :header-rows: 1
@@ -181,42 +179,44 @@ which also gives every tap).
      - 240 to 285
      - 205 to 240
    * - ``u_part0``
-     - 317.2 to 360.7
-     - 248.2 to 282.5
-     - 209.2 to 238.2
+     - 313.4 to 357.0
+     - 245.7 to 280.1
+     - 208.2 to 237.3
    * - ``u_part1``
-     - 317.1 to 360.6
-     - 248.1 to 282.4
-     - 209.1 to 238.1
+     - 313.3 to 357.0
+     - 245.6 to 280.0
+     - 208.1 to 237.2
    * - ``u_part2``
-     - 320.4 to 364.3
-     - 251.4 to 286.0
-     - 212.1 to 241.4
+     - 313.5 to 357.2
+     - 245.5 to 280.0
+     - 208.0 to 237.1
    * - ``u_part3``
-     - 320.3 to 364.2
-     - 251.3 to 285.9
-     - 212.0 to 241.3
+     - 313.4 to 357.1
+     - 245.5 to 279.9
+     - 207.9 to 237.0
    * - ``u_part4``
-     - 321.8 to 365.8
-     - 252.5 to 287.2
-     - 213.0 to 242.3
+     - 319.0 to 363.3
+     - 250.3 to 285.3
+     - 212.2 to 241.8
    * - ``u_part5``
-     - 321.7 to 365.6
-     - 252.4 to 287.1
-     - 212.9 to 242.2
+     - 318.8 to 363.1
+     - 250.2 to 285.2
+     - 212.1 to 241.6
    * - ``u_part6``
-     - 317.2 to 360.7
-     - 248.0 to 282.1
-     - 208.9 to 237.7
+     - 317.6 to 361.8
+     - 249.2 to 284.1
+     - 211.2 to 240.7
    * - ``u_part7``
-     - 317.2 to 360.6
-     - 247.9 to 282.1
-     - 208.8 to 237.6
+     - 317.5 to 361.6
+     - 249.1 to 283.9
+     - 211.1 to 240.5
 
-The eight pins agree within 5.2 ps at SS and 4.7 ps at FF (late edges),
-where R4's agreed within 17.1 and 6.7 ps. Every early edge is kept, and the
-late edges come up to 5.8 ps (SS), 2.2 ps (TT) and 2.3 ps (FF) past the
-bracket (Budget record, section Run R5).
+The pins of the left columns (``u_part0`` to ``u_part3``) and the right
+ones differ by up to 6.3 ps at SS and 4.8 ps at FF (late edges). Every
+early edge is kept, and the late edges come up to 3.3 ps (SS), 0.3 ps (TT)
+and 1.8 ps (FF) past the bracket (release 1.3: 8.2, 4.3 and 4.3 ps),
+within release 1.4's clock bounds of 368.2, 289.3 and 244.3 ps (Budget
+record, section Release 1.4 (run R7)).
 
 Reset
 -----
@@ -246,16 +246,17 @@ takes the data half a period later. The top's own segments change clock
 branch only at a partition, so the top has no lockup latches of its own. The
 scan flops have only an inverting output, and every chain has an odd number
 of them, so each chain inverts from end to end. The counts below are from the chain trace of the
-placed netlists of run R2 (``make scanshift-chains``).
+final netlists of run R7 (``make scanshift-chains``, in ``make signoff``).
 
 =============================== ======================================
-Item                            R2
+Item                            R7
 =============================== ======================================
 flops a partition               8,978, with 8 lockup latches
 flops a partition chain         1,123 (chain 7: 1,117)
-top's own flops                 12,488
-top chain length                10,545 (chain 7: 10,497)
-flops on chains, both levels    84,312 of 84,312
+top's own flops                 12,584
+top's own flops a chain         1,578 (chain 7: 1,538)
+top chain length                10,562 (chain 7: 10,474)
+flops on chains, both levels    84,408 of 84,408
 =============================== ======================================
 
 Shift runs at 100 MHz (10 ns) on the same clock root with ``scan_en`` high.
@@ -271,9 +272,11 @@ Views
 ``make handoff`` builds every view below into ``build/handoff`` from the
 flow's final databases and the sign-off runs' parasitics, after ``make
 signoff`` (or the flow and both sign-off runs) has produced them. Release
-1.3's views come from its commit (d36db25), where ``make eco-handoff``
-builds them into ``build/handoff_eco`` with the ECO'd top's database and
-sign-off run, and ``make eco-handoff-check`` reads them back. ``make
+1.4's views are those of run R7 (``runs/handoff_manifest_r7.txt``).
+Release 1.3's views come from its commit (d36db25), where ``make
+eco-handoff`` builds them into ``build/handoff_eco`` with the ECO'd top's
+database and sign-off run, and ``make eco-handoff-check`` reads them back.
+``make
 handoff-check`` reads each view back once in the layout tool and fails on a
 warning while a view is read, on a missing or changed file, and on the checks
 listed in the table.
@@ -352,7 +355,7 @@ side less the clock's source latency of that side, which the plain delay
 still receives. The source latencies are those of the corner, so the
 partition's bracket is 305 to 360 ps at SS, 240 to 285 ps at TT and 205 to
 240 ps at FF. The worst port slack in ps in functional mode, from the
-read-back of the R4 layouts in the layout tool, against the own
+read-back of the R7 layouts in the layout tool, against the own
 constraints as written in the same make run:
 
 .. list-table::
@@ -379,25 +382,26 @@ constraints as written in the same make run:
      - 124.10 / 124.09
      - 13.87 / 13.90
    * - top SS
-     - 119.77 / 119.74
-     - 75.75 / 75.81
-     - 115.59 / 115.36
-     - 162.91 / 163.06
+     - 91.28 / 91.15
+     - 63.35 / 63.49
+     - 89.41 / 89.36
+     - 154.99 / 154.94
    * - top TT
-     - 241.19 / 241.10
-     - 35.55 / 35.63
-     - 167.90 / 167.65
-     - 108.43 / 108.54
+     - 184.94 / 184.77
+     - 41.24 / 41.20
+     - 163.91 / 163.78
+     - 107.42 / 107.39
    * - top FF
-     - 307.33 / 307.36
-     - 11.67 / 11.78
-     - 200.48 / 200.31
-     - 75.05 / 75.11
+     - 240.03 / 239.81
+     - 23.54 / 23.53
+     - 195.64 / 195.47
+     - 78.87 / 78.91
 
-The own figures equal the sign-off runs' output setup and hold slack of R4
-at every corner. The small remainder is the two timers' delay calculation.
-Shift mode agrees as closely. The read-back of the R4 layouts passed in
-all 26 sessions and on every checksum, and took 5.5 minutes at 4 threads.
+The partition's figures are those of R4 to the hundredth, since its layout
+has not changed. In R4 the own figures equalled the sign-off runs' output
+setup and hold slack at every corner. The small remainder is the two
+timers' delay calculation. Shift mode agrees as closely. The read-back of
+the R7 layouts passed on every view and checksum.
 ``make handoff-faults`` repeats it on copies with one pin taken out of the
 LEF, the parasitics of one net cut out of a SPEF, one port renamed in an
 SDC, the early source latency dropped from a plain SDC and one Liberty view
@@ -426,16 +430,17 @@ Known limitations
   takes a reference pin as sign-off's does (Views, above). The plain files
   do not depend on it.
 - The revised partition set's clock bracket was set from run R2, and the
-  top of run R5 reaches the partitions' ``clk`` pins up to 5.8 ps after its
-  late edge (Clock, above). The ``scan_out`` least delay is -29.2 ps
-  against -7 ps at ``u_part2``; every other share and least delay of the
-  set is kept (Budget record, section Run R5). Flat timing across both
-  levels, which needs no budget, is positive.
-- Both levels pass their whole sign-off runs of R5, and flat timing across
-  both levels is positive in both modes at SS and FF. DRC was judged on a
-  sample of windows (README, section What is closed and open).
+  top of run R7 reaches the partitions' ``clk`` pins up to 3.3 ps after its
+  late edge (Clock, above). The ``scan_out`` least delay is -11.5 ps
+  against -7 ps at ``u_part0``; every other share and least delay of the
+  set is kept (Budget record, section Release 1.4 (run R7)). Flat timing across
+  both levels, which needs no budget, is positive.
+- Both levels pass their whole sign-off runs of R7 with the release bars,
+  and flat timing across both levels is positive in both modes at SS and
+  FF. DRC was judged on a sample of windows (README, section What is
+  closed and open).
 - The top's least input delay on the sample link and the scan inputs is
-  -40 ps, tighter than the specified 0, so that hold holds against the mean
+  -15 ps, tighter than the specified 0, so that hold holds against the mean
   over every register as well as the spine's (Zigzag-TEQ plan, section
   Constraints). The hand-off SDC files carry it.
 - The SPEF files have no parasitics for drivers without a load, which are the

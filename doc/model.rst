@@ -237,9 +237,12 @@ Surviving mutants
 The sign-off command runs the testbench on mutants of the RTL, drawn at each
 level. A partition mutant acts in all eight instances, a top mutant in the one
 instance named. The mutants below survive every case in the draw of R4,
-which the runs of R5 and R6 repeat at the partition and at the top; R6's
-top draw comes from release 1.3's patched RTL and gives the same eight
-survivors, none of them in the read and clear logic. The one in the
+which the runs of R5, R6 and R7 repeat at the partition and at the top;
+R6's top draw comes from release 1.3's patched RTL and R7's from the
+folded sources, and both give the same eight survivors, none of them in
+the read and clear logic. In R7's partition draw the five partition
+survivors below survive again, and the survivor case catches the trellis
+survivor (mutant 25 of the draw). The one in the
 trellis survivor changes an output that the interface document specifies,
 and the survivor case, written for it after R6, catches it. The others
 change no specified output, for the reason given.

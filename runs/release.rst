@@ -100,6 +100,11 @@ and ``runs/excerpts/release_zigzag_teq_r7.txt``. The routed picture
 (``doc/images/zigzag_teq_routed.png``) is drawn by ``make pictures`` from
 R7's final DEF.
 
+The landing's checks then passed 30 of 30 steps in 1,366 s (23 minutes,
+within the aim of 30) from a clean clone of commit 7ba26e3, which adds
+only documents, records and the tools' notes to 528554b, with an empty
+build folder and HOME.
+
 Release 1.4 clock plan
 ----------------------
 

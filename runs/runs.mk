@@ -43,13 +43,16 @@ clock-groups:
 	done; exit $$status
 
 # a routed stage's netlist and parasitics, extracted as the sign-off command
-# does, so that the flat checks above can judge a trial before sign-off
+# does (via resistances included), so that the flat checks above can judge a trial before sign-off
 TRIAL_DB ?= $(TOP)/9_route.odb
 TRIAL_OUT ?= build/trial
 .PHONY: trial-parasitics
 trial-parasitics:
 	@mkdir -p $(TRIAL_OUT)
 	@$(TOP_ENV) DB_IN=$(TRIAL_DB) OUT=$(TRIAL_OUT) $(call layout,runs/trial_netlist.tcl,$(TRIAL_OUT)/netlist.log)
-	@OUT=$(TRIAL_OUT) PARTITION_LEF=$(PART)/teq_partition.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  openroad -no_splash -threads $(THREADS) -exit runs/trial_parasitics.tcl > $(TRIAL_OUT)/parasitics.log 2>&1
+	@EXTRACT_LEFS="$(PLATFORM_LEFS) $(PART)/teq_partition.lef" EXTRACT_DEF=$(TRIAL_OUT)/layout/final.def \
+	  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(TRIAL_OUT)/parasitics/SS.spef \
+	  openroad -no_splash -threads $(THREADS) -exit flow/extract_rc.tcl > $(TRIAL_OUT)/parasitics.log 2>&1
 	@test -s $(TRIAL_OUT)/parasitics/SS.spef || { echo "FAIL trial parasitics: see $(TRIAL_OUT)"; exit 1; }
+	@cp $(TRIAL_OUT)/parasitics/SS.spef $(TRIAL_OUT)/parasitics/TT.spef
+	@cp $(TRIAL_OUT)/parasitics/SS.spef $(TRIAL_OUT)/parasitics/FF.spef

@@ -1,6 +1,6 @@
 # netlist and DEF of a routed stage, laid out as the flat checks read a
 # sign-off run's, for judging trials before sign-off; the parasitics are
-# extracted from the DEF by runs/trial_parasitics.tcl
+# extracted from the DEF by flow/extract_rc.tcl
 source [file dirname [info script]]/../flow/setup.tcl
 read_db $::env(DB_IN)
 set out $::env(OUT)

@@ -161,9 +161,13 @@ BUDGET_VIEWS := $(foreach name,slow fast,$(foreach analysis,min max,$(PART)/teq_
 # top layout, with the partitions as macros; the partitions' clk pins hang
 # on a tree of their own whose taps are PIN_TAP_CELL
 PIN_TAP_CELL ?= BUFx8_ASAP7_75t_L
+PIN_BRANCH_CELL ?= BUFx12f_ASAP7_75t_L
+PIN_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
+PIN_SPACING ?= 4
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
   PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL)
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL) PIN_BRANCH_CELL=$(PIN_BRANCH_CELL) \
+  PIN_ROOT_CELL=$(PIN_ROOT_CELL) PIN_SPACING=$(PIN_SPACING)
 TOP_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
 
 $(eval $(call stamp,$(TOP)/1_floorplan.stamp,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_COMMON),$(TOP_ENV)))
@@ -219,16 +223,15 @@ $(eval $(call stamp,$(TOP)/8_groute.stamp,$(TOP)/7_cts.odb flow/global_route_top
 $(TOP)/8_groute.odb: $(TOP)/8_groute.stamp
 	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/7_cts.odb DB_OUT=$@ $(call layout,flow/global_route_top.tcl,$(TOP)/8_groute.log)
 
-$(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route_top.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+$(eval $(call stamp,$(TOP)/9_route.stamp,$(TOP)/8_groute.odb flow/detail_route_top.tcl flow/signoff_rc.tcl flow/extract_rc.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/8_groute.odb DB_OUT=$@ $(call layout,flow/detail_route_top.tcl,$(TOP)/9_route.log)
 
-# the last hold misses that sign-off's extraction finds, by ECO on the
-# routed top
-HOLD_ECO_ENDS ?= flow/hold_eco_ends.txt
-$(eval $(call stamp,$(TOP)/9_eco.stamp,$(TOP)/9_route.odb flow/hold_eco.tcl $(HOLD_ECO_ENDS) $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+# the last hold misses of the routed top in its own extraction, by ECO
+HOLD_ECO_MARGIN ?= 1
+$(eval $(call stamp,$(TOP)/9_eco.stamp,$(TOP)/9_route.odb flow/hold_eco.tcl flow/signoff_rc.tcl flow/extract_rc.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV) $(HOLD_ECO_MARGIN)))
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
-	$(TOP_ROUTE_ENV) HOLD_ECO_ENDS=$(HOLD_ECO_ENDS) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ \
+	$(TOP_ROUTE_ENV) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ \
 	  $(call layout,flow/hold_eco.tcl,$(TOP)/9_eco.log)
 
 $(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_eco.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))

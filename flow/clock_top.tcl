@@ -60,26 +60,25 @@ detailed_placement
 # The floorplan's trunk and H-tree buffers are fixed, and the tree is built
 # from the clk root around them, so that gated branches are balanced
 # against the rest (trees on the tap nets alone put gated registers near
-# 940 ps). The clk pins move to their own tree from the middle buffer first,
-# with every net of it held. The tree builder then takes each pin's arrival
-# through that tree, with the partition's insertion from its view, as the
-# point to balance the top's registers to; in a trial where it could buffer
-# the pins' tree it delayed the pins by 58 ps instead.
+# 940 ps). The clk pins move to their own tree first, whose root the
+# trunk feeds beside the middle buffer, with every net of it held. The tree
+# builder then takes each pin's arrival through that tree, with the
+# partition's insertion from its view, as the point to balance the top's
+# registers to; in a trial where it could buffer the pins' tree it delayed
+# the pins by 58 ps instead.
 for {set index 0} {$index < 8} {incr index} {
   set iterm [[$block findInst u_part$index] findITerm clk]
   $iterm disconnect
   $iterm connect [$block findNet clock_pins_tap_[expr {$index / 2}]_clk]
 }
-set middle [[[$block findInst clock_middle] findITerm Y] getNet]
-foreach side {0 1} {
-  set branch [$block findInst clock_pins_branch_$side]
-  $branch setDoNotTouch 0
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $middle
-  $branch setDoNotTouch 1
-}
+set feed [[[$block findInst clock_middle] findITerm A] getNet]
+set root [$block findInst clock_pins_root]
+$root setDoNotTouch 0
+[$root findITerm A] disconnect
+[$root findITerm A] connect $feed
+$root setDoNotTouch 1
 odb::dbNet_destroy [$block findNet clock_pins_clk]
-set pin_nets {clock_middle_clk clock_pins_branch_0_clk clock_pins_branch_1_clk}
+set pin_nets [list [$feed getName] clock_middle_clk clock_pins_root_clk clock_pins_branch_0_clk clock_pins_branch_1_clk]
 for {set column 0} {$column < 4} {incr column} {
   lappend pin_nets clock_pins_tap_${column}_clk
 }
@@ -128,8 +127,8 @@ foreach {group latency} $::env(CLOCK_GROUP_LATENCY) {
 # The pins' tree crosses the spine's crowded middle, where in a trial a detour
 # of one branch put its pins 8 ps after the others. Double width and spacing keep
 # its wires short and on the upper layers.
-create_ndr -name clock_pins -width *2 -spacing *2
-foreach net $pin_nets {
+create_ndr -name clock_pins -width *2 -spacing *$::env(PIN_SPACING)
+foreach net [lrange $pin_nets 1 end] {
   assign_ndr -ndr clock_pins -net $net
 }
 file mkdir $::env(REPORTS)

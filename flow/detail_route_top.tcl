@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/signoff_rc.tcl
 source $::env(TOP_HOOKS)
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
@@ -16,7 +17,7 @@ detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 # (Zigzag-TEQ run record, section Hold repair), so the rounds close setup
 # alone, and a last pass takes what they left.
 proc pad_hold {} {
-  extract_for_timing $::platform/rcx_patterns.rules
+  extract_as_signoff $::platform/rcx_patterns.rules
   repair_hold_extracted $::env(HOLD_MARGIN)
   global_route -start_incremental
   detailed_placement

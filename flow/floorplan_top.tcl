@@ -261,17 +261,97 @@ for {set column 0} {$column < 4} {incr column} {
   lappend taps [clock_buffer clock_tap_$column $branch [lindex $tap_x $column] $spine_middle]
 }
 
-# The partitions' clk pins get a tree of their own from the middle buffer,
-# two levels like the taps', so that all eight arrive together within the
-# partition set's latency bracket. It stays unconnected until the clock
-# step, so that placement does not time it.
+# The partitions' clk pins get a tree of their own, fed beside the middle
+# buffer from the trunk, so that all eight arrive together within the
+# partition set's latency bracket. Its buffers stand on the row above the
+# H-tree's, each placed from the pins' coordinates so that the left half is
+# the mirror image of the right: the taps' outputs over the column pins, the
+# branches' outputs midway between their taps' inputs, and the root's
+# output midway between the branches' inputs. It stays unconnected until
+# the clock step, so that placement does not time it.
+set pin_row_y [expr {$spine_middle + 0.27}]
+set column_pin_x {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[[$block findInst u_part[expr {2 * $column}]] findITerm clk] getBBox]
+  lappend column_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set pins_middle_x [expr {([lindex $column_pin_x 1] + [lindex $column_pin_x 2]) / 2}]
+
+proc pin_offset {master pin mirrored} {
+  set box [[$master findMTerm $pin] getBBox]
+  set offset [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  if {$mirrored} {
+    set offset [expr {[$master getWidth] - $offset}]
+  }
+  return [expr {$offset / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# places a buffer with the named pin's centre at x on the row at y, mirrored
+# left of the tree's middle; fails rather than step aside
+proc pin_tree_buffer {name driver cell pin x y} {
+  set block [ord::get_db_block]
+  set mirrored [expr {$x < $::pins_middle_x - 1.0}]
+  set inst [odb::dbInst_create $block $cell $name]
+  [$inst findITerm A] connect $driver
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um $y] < [$box yMin] || [um $y] >= [$box yMax]} {
+      continue
+    }
+    set site [$row getSpacing]
+    set left [expr {[um [expr {$x - [pin_offset $cell $pin $mirrored]}]] - [$box xMin]}]
+    set left [expr {[$box xMin] + $site * round($left / double($site))}]
+    set orient [$row getOrient]
+    if {$mirrored} {
+      set orient [dict get {R0 MY MX R180} $orient]
+    }
+    $inst setOrient $orient
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    return $inst
+  }
+  error "no row for $name at $x $y"
+}
+
+set pin_cell [$db findMaster $::env(PIN_TAP_CELL)]
+set branch_cell [$db findMaster $::env(PIN_BRANCH_CELL)]
 set pins_root [odb::dbNet_create $block clock_pins_clk]
 $pins_root setSigType CLOCK
-set pin_cell [$db findMaster $::env(PIN_TAP_CELL)]
-set pin_left [clock_buffer clock_pins_branch_0 $pins_root [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] $spine_middle]
-set pin_right [clock_buffer clock_pins_branch_1 $pins_root [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] $spine_middle]
+set tap_input_x {}
 for {set column 0} {$column < 4} {incr column} {
-  clock_buffer clock_pins_tap_$column [expr {$column < 2 ? $pin_left : $pin_right}] [lindex $tap_x $column] $spine_middle $pin_cell
+  set x [lindex $column_pin_x $column]
+  set mirrored [expr {$x < $pins_middle_x - 1.0}]
+  lappend tap_input_x [expr {$x - [pin_offset $pin_cell Y $mirrored] + [pin_offset $pin_cell A $mirrored]}]
+}
+set branch_x [list [expr {([lindex $tap_input_x 0] + [lindex $tap_input_x 1]) / 2}] \
+  [expr {([lindex $tap_input_x 2] + [lindex $tap_input_x 3]) / 2}]]
+set branch_input_x {}
+foreach x $branch_x {
+  set mirrored [expr {$x < $pins_middle_x - 1.0}]
+  lappend branch_input_x [expr {$x - [pin_offset $branch_cell Y $mirrored] + [pin_offset $branch_cell A $mirrored]}]
+}
+set pins_feed [pin_tree_buffer clock_pins_root $pins_root [$db findMaster $::env(PIN_ROOT_CELL)] Y \
+  [expr {([lindex $branch_input_x 0] + [lindex $branch_input_x 1]) / 2}] $pin_row_y]
+set pin_branches {}
+foreach side {0 1} {
+  lappend pin_branches [[pin_tree_buffer clock_pins_branch_$side [[$pins_feed findITerm Y] getNet] $branch_cell Y \
+    [lindex $branch_x $side] $pin_row_y] findITerm Y]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set branch [[lindex $pin_branches [expr {$column / 2}]] getNet]
+  pin_tree_buffer clock_pins_tap_$column $branch $pin_cell Y [lindex $column_pin_x $column] $pin_row_y
+}
+foreach name {clock_pins_root clock_pins_branch_0 clock_pins_branch_1 clock_pins_tap_0 clock_pins_tap_1 clock_pins_tap_2 \
+    clock_pins_tap_3} {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set box [[$inst findITerm Y] getBBox]
+  puts [format "%s at %.3f %.3f %s, output at x %.3f" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [$inst getOrient] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
 }
 
 # Each tap takes its column's partitions and spine registers; other sinks

@@ -1,32 +1,48 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/signoff_rc.tcl
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
 read_constraints
+file mkdir $::env(REPORTS)
+extract_as_signoff $platform/rcx_patterns.rules
 
-# Ends that the sign-off command's extraction times below the hold margin
-# that the flow's own extraction gives them each get one hold buffer before
-# their data pin (Zigzag-TEQ run record, section Release 1.4 clock plan).
+# Ends that this run's own extraction, which is the sign-off command's,
+# times below the ECO margin at a corner each get one hold buffer before
+# their pin. The routing after the last hold repair moves a few ends by a
+# picosecond or two, which is what this stage takes back.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+set ends {}
+foreach corner $corners {
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(HOLD_ECO_MARGIN) -corner $corner] {
+    set pin [$end pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $ends $name]} {
+      dict set ends $name [format "%s %.1f" $corner [$end slack]]
+    }
+  }
+}
+set file [open $::env(REPORTS)/hold_eco_ends.txt w]
+puts $file "# ends below $::env(HOLD_ECO_MARGIN) ps of hold slack after routing: pin, corner, slack in ps"
 set count 0
-set file [open $::env(HOLD_ECO_ENDS)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
-  if {[llength $pin] != 1} {
-    error "hold ECO: no pin [lindex $line 0]"
-  }
-  insert_buffer -buffer_cell [lindex $line 1] -load_pins $pin -buffer_name hold_eco_$count -net_name hold_eco_$count
+dict for {name figure} $ends {
+  puts $file "$name $figure"
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+    -buffer_name hold_eco_$count -net_name hold_eco_$count
   incr count
 }
 close $file
 puts "hold ECO: $count buffers"
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt
+if {$count > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt
+}
 check_routes $::env(REPORTS)
 write_db $::env(DB_OUT)

@@ -56,3 +56,42 @@ trial-parasitics:
 	@test -s $(TRIAL_OUT)/parasitics/SS.spef || { echo "FAIL trial parasitics: see $(TRIAL_OUT)"; exit 1; }
 	@cp $(TRIAL_OUT)/parasitics/SS.spef $(TRIAL_OUT)/parasitics/TT.spef
 	@cp $(TRIAL_OUT)/parasitics/SS.spef $(TRIAL_OUT)/parasitics/FF.spef
+
+# the flow's timing of a routed top against a sign-off run of it: clock
+# arrival at each copy's clk pin, flat, and the worst ends of the top's own
+# registers and ports. EXTRACTION=signoff reads the sign-off command's
+# extraction, own the router's, file the SPEF in CORRELATION_SPEF.
+# SHARED_INPUTS=apart times the inputs of a gate that one net drives one by
+# one, as the sign-off timer does, where the router times them together.
+CORRELATION_DB ?= $(TOP)/final.odb
+CORRELATION_SIGNOFF ?= build/signoff/zigzag_teq
+CORRELATION_FLAT_PART ?= $(FLAT_PART)
+CORRELATION_PART ?= $(PART)
+CORRELATION_SPEF ?=
+EXTRACTION ?= signoff
+SHARED_INPUTS ?= together
+CORRELATION_NAME ?= correlation_$(EXTRACTION)$(if $(filter apart,$(SHARED_INPUTS)),_apart)
+CORRELATION_OUT ?= $(RUNS_OUT)/$(CORRELATION_NAME)
+CORRELATION_CORNERS := SS TT FF
+CORRELATION_ENV = SDC=$(TOP_SDC) CORNERS='SS FF' REPORTS=$(CORRELATION_OUT) OUT=$(CORRELATION_OUT) \
+  PARTITION_LEF=$(CORRELATION_PART)/teq_partition.lef PARTITION_BUDGET_VIEWS=$(CORRELATION_PART)/teq_partition_budget \
+  DB_IN=$(CORRELATION_DB) EXTRACTION=$(EXTRACTION) SPEF=$(CORRELATION_SPEF) SHARED_INPUTS=$(SHARED_INPUTS) \
+  SIGNOFF_SETUP=$(CORRELATION_SIGNOFF)/timing/func/SS/sta.tsv SIGNOFF_HOLD=$(CORRELATION_SIGNOFF)/timing/func/FF/sta.tsv
+
+# $(call correlation_pins,side,top folder)
+correlation_pins = for corner in $(CORRELATION_CORNERS); do \
+    CORNER=$$corner MODE=func PART_DIR=$(CORRELATION_FLAT_PART) TOP_DIR=$(2) TOP_SDC=$(TOP_SDC) \
+      $(call layout,checks/port_budget.tcl,$(CORRELATION_OUT)/pins/$(1).$$corner.log) || true; \
+  done
+
+.PHONY: correlation
+correlation:
+	@rm -rf $(CORRELATION_OUT)/pins $(CORRELATION_OUT)/slacks.txt && mkdir -p $(CORRELATION_OUT)/pins
+	@$(call run_record,$(CORRELATION_NAME),{ { $(CORRELATION_ENV) \
+	    $(call layout,runs/correlation.tcl,$(CORRELATION_OUT)/session.log) || \
+	    { grep -h '^FAIL ' $(CORRELATION_OUT)/session.log || echo "FAIL correlation: flow session failed in $(CORRELATION_OUT)/session.log"; false; }; } && \
+	  $(call correlation_pins,flow,$(CORRELATION_OUT)) && \
+	  $(call correlation_pins,signoff,$(CORRELATION_SIGNOFF)) && \
+	  python3 runs/correlation.py $(CORRELATION_OUT) $(CORRELATION_SIGNOFF) \
+	    $(RUNS_OUT)/$(CORRELATION_NAME)_table.txt $(RUNS_OUT)/$(CORRELATION_NAME).txt; } \
+	  > $(RUNS_OUT)/$(CORRELATION_NAME).log 2>&1)

@@ -22,13 +22,6 @@ proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# laypnr times the inputs of a gate that one net drives as switching
-# together, and the sign-off timer takes each arc alone; on release 1.4's
-# top that made an OA332x1 9 ps slower in laypnr
-proc time_inputs_apart {} {
-  set_joint_inputs 0
-}
-
 # laypnr buffers nets into and over hardened blocks against crosstalk,
 # which no limit asks for; at the top that took 15,500 buffers on global
 # routes and left the spine overflowed

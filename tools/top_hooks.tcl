@@ -17,3 +17,10 @@ proc repair_hold_extracted {margin} {
 proc repair_routed_setup {setup_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -skip_hold -extract_args [list -ext_model_file $rules]
 }
+
+# laypnr times the inputs of a gate that one net drives as switching
+# together, and the sign-off timer takes each arc alone; on release 1.4's
+# top that made an OA332x1 9 ps slower in laypnr
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}

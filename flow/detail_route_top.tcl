@@ -5,6 +5,7 @@ source $::env(TOP_HOOKS)
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
 read_constraints
+time_inputs_apart
 
 file mkdir $::env(REPORTS)
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1

@@ -1,9 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/signoff_rc.tcl
+source $::env(TOP_HOOKS)
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
 read_constraints
+time_inputs_apart
 file mkdir $::env(REPORTS)
 extract_as_signoff $platform/rcx_patterns.rules
 

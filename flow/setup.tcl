@@ -38,7 +38,6 @@ proc build_clock_tree {max_skew max_slew} {
   clock_tree_synthesis -apply_ndr half
 }
 proc layout_settings {} {}
-proc time_inputs_apart {} {}
 proc even_clock_tree {max_skew} {}
 proc repair_routed {setup_margin hold_margin rules} {}
 proc check_routes {reports} {}

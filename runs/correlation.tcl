@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/../flow/signoff_rc.tcl
+source $::env(TOP_HOOKS)
 set out $::env(OUT)
 set extraction $::env(EXTRACTION)
 set inputs [list $::env(DB_IN) $::env(SIGNOFF_SETUP) $::env(SIGNOFF_HOLD)]

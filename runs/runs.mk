@@ -61,19 +61,20 @@ trial-parasitics:
 # arrival at each copy's clk pin, flat, and the worst ends of the top's own
 # registers and ports. EXTRACTION=signoff reads the sign-off command's
 # extraction, own the router's, file the SPEF in CORRELATION_SPEF.
-# SHARED_INPUTS=apart times the inputs of a gate that one net drives one by
-# one, as the sign-off timer does, where the router times them together.
+# SHARED_INPUTS=apart, as the top's routed stages run, times the inputs of a
+# gate that one net drives one by one, as the sign-off timer does;
+# together is the router's own way.
 CORRELATION_DB ?= $(TOP)/final.odb
 CORRELATION_SIGNOFF ?= build/signoff/zigzag_teq
 CORRELATION_FLAT_PART ?= $(FLAT_PART)
 CORRELATION_PART ?= $(PART)
 CORRELATION_SPEF ?=
 EXTRACTION ?= signoff
-SHARED_INPUTS ?= together
-CORRELATION_NAME ?= correlation_$(EXTRACTION)$(if $(filter apart,$(SHARED_INPUTS)),_apart)
+SHARED_INPUTS ?= apart
+CORRELATION_NAME ?= correlation_$(EXTRACTION)$(if $(filter together,$(SHARED_INPUTS)),_together)
 CORRELATION_OUT ?= $(RUNS_OUT)/$(CORRELATION_NAME)
 CORRELATION_CORNERS := SS TT FF
-CORRELATION_ENV = SDC=$(TOP_SDC) CORNERS='SS FF' REPORTS=$(CORRELATION_OUT) OUT=$(CORRELATION_OUT) \
+CORRELATION_ENV = SDC=$(TOP_SDC) CORNERS='SS FF' TOP_HOOKS=$(TOP_HOOKS) REPORTS=$(CORRELATION_OUT) OUT=$(CORRELATION_OUT) \
   PARTITION_LEF=$(CORRELATION_PART)/teq_partition.lef PARTITION_BUDGET_VIEWS=$(CORRELATION_PART)/teq_partition_budget \
   DB_IN=$(CORRELATION_DB) EXTRACTION=$(EXTRACTION) SPEF=$(CORRELATION_SPEF) SHARED_INPUTS=$(SHARED_INPUTS) \
   SIGNOFF_SETUP=$(CORRELATION_SIGNOFF)/timing/func/SS/sta.tsv SIGNOFF_HOLD=$(CORRELATION_SIGNOFF)/timing/func/FF/sta.tsv

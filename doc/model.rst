@@ -37,7 +37,7 @@ Running
 -------
 
 ``python3 model/gen_cases.py --out tests/cases`` regenerates every case and
-vector, bit for bit, in about 80 seconds. The noise seed is fixed in the
+vector, bit for bit, in about 85 seconds. The noise seed is fixed in the
 script. ``--only unit`` or ``--only bench`` limits the run, and ``--case
 NAME`` picks one bench case. ``python3 model/check.py`` runs the self-checks,
 and ``python3 model/ber.py`` the bit error rate report (about 3 minutes on two
@@ -194,6 +194,9 @@ survivor 612    3 D                      1+D target with samples on its
                                          levels, one block of 1 codeword with
                                          both passes a frame, on engine 0 of
                                          partitions 0 to 2
+queue    6890   176 D (176 frames cut    11 rounds of two blocks of 4
+                after their start beat,  codewords on each partition, the
+                none on the link)        second 71 cycles behind the first
 ======== ====== ======================== =======================================
 
 Every section of the lengths case is fed back to back, above its capacity,
@@ -231,6 +234,24 @@ argument of the model's trellis, the fault of the Surviving mutants
 section). In each of the three, an LLR of pass one that must be 0 becomes
 -16, and two of the block's four beats change.
 
+The queue case is aimed at the extrinsics queue count of the soft store. An
+engine queues a codeword every 64 cycles in pass one, and without contention
+the burst of a queued codeword starts 7 cycles later, when its grant reaches
+the partition. A block that starts 71 cycles after the other engine's block
+of the same partition therefore queues its codewords 0 to 2 in the cycles in
+which the bursts of the other block's codewords 1 to 3 start. Each round
+gives every partition three such cycles, and 11 rounds give 33, one more
+than the 32 at which the 5-bit count wraps. Frames carry one block each, and
+frames cut after their start beat move the dealer on to the partition that
+is due. Partitions 0 to 2, 3 to 5, and 6 and 7 start a third of a round
+apart so that a decoder lane is free for each of these grants. Rounds are
+630 cycles apart, the least in steps of 10 at which the timing bounds give
+every block a slot (at 620, 16 blocks are ``A``). A copy of the RTL that
+counted these cycles in Verilator reached 33 in every partition.
+
+The sign-off command takes at most twelve runs of the bench, so the queue
+case follows the survivor case in one run (``+test=survivor,queue``).
+
 Surviving mutants
 -----------------
 
@@ -243,9 +264,10 @@ folded sources, and both give the same eight survivors, none of them in
 the read and clear logic. In R7's partition draw the five partition
 survivors below survive again, and the survivor case catches the trellis
 survivor (mutant 25 of the draw). The one in the
-trellis survivor changes an output that the interface document specifies,
-and the survivor case, written for it after R6, catches it. The others
-change no specified output, for the reason given.
+trellis survivor and the one in the extrinsics queue count change outputs
+that the interface document specifies, and the survivor case, written after
+R6, and the queue case, written after R7, catch them. The others change no
+specified output, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +312,17 @@ change no specified output, for the reason given.
        free and a release finds no busy slot.
    * - ``!burst_start`` stuck at 1 in the extrinsics queue count
        (``u_part3``, top)
-     - The count gains one whenever a codeword is queued in the cycle in
-       which a burst starts. Grants pair with requests, so a high count
-       changes nothing until it wraps at 32 with a codeword waiting, which
-       takes 32 such cycles in one partition between resets, beyond a short
-       case.
+     - Caught by the queue case. The count gains one whenever a codeword is
+       queued in the cycle in which a burst starts. Grants pair with
+       requests, so a high count changes nothing until it wraps at 32 with
+       a codeword waiting. The grant then finds the queue empty and the
+       codeword is never read, so its engine waits for priors that never
+       come and the decision link stops. No other case queues a codeword in
+       the cycle of a burst start more than twice in one partition. With
+       the fault in any one of the eight partitions, the queue case fails
+       in Verilator on the partition protocol assertion, and with the
+       assertions left out, as in the sign-off command's mutant runs, on
+       the bench's watchdog 3,000 cycles after the stimulus.
    * - ``send_count == send_last`` inverted in ``send_busy`` (partition),
        ``send_busy`` ignored in ``dcs_ready`` (top)
      - Both let ``dcs_ready`` rise while the previous block is still being

@@ -55,6 +55,12 @@ SURVIVOR_TRIES = 5000
 # state 0, entry 8, bit b1 of the model's survivors, which is gen_entry[8]
 # of gen_survivor[0] in the trellis core
 SURVIVOR_FAULT = (0, 8, 1)
+# the second block of a partition trails the first by a codeword (64 cycles)
+# plus the uncontended grant delay (7 cycles)
+QUEUE_ROUNDS = 11
+QUEUE_PERIOD = 630
+QUEUE_LAG = 71
+QUEUE_GROUPS = ((0, 1, 2), (3, 4, 5), (6, 7))
 IGNORED_MASK = ((1 << 128) - 1) & ~(0xF | (0x3F << 8) | (0xFFFF << 16))
 
 TAP = 0x10
@@ -1074,6 +1080,59 @@ def case_survivor(out, rng):
     return write_case(out, "survivor", stim, comments)
 
 
+def case_queue(out, rng):
+    channel, taps, target = operating(rng)
+    stim = Stim(rng, channel)
+    stim.comment("fitted taps and target, one block a frame")
+    stim.taps(taps, target)
+    stim.write(FRAME_BLOCKS, 1)
+    stim.idle(40)
+    dealer = 0
+
+    def block(partition, cycle=None):
+        nonlocal dealer
+        # a frame cut after its start beat moves the dealer on with nothing to decode
+        while dealer != partition:
+            stim.frame(4, 1, cut=1)
+            dealer = (dealer + 1) % link.PARTITIONS
+        if cycle is not None:
+            stim.idle_until(cycle)
+        start = stim.cycle
+        stim.frame(4, 1)
+        dealer = (dealer + 1) % link.PARTITIONS
+        return start
+
+    origin = stim.cycle
+    spacing = QUEUE_PERIOD // len(QUEUE_GROUPS)
+    for round_index in range(QUEUE_ROUNDS):
+        stim.comment("round %d" % round_index)
+        for index, group in enumerate(QUEUE_GROUPS):
+            first = block(group[0], origin + round_index * QUEUE_PERIOD + index * spacing)
+            for partition in group[1:]:
+                block(partition)
+            block(group[0], first + QUEUE_LAG)
+            for partition in group[1:]:
+                block(partition)
+    stim.end(3000)
+
+    model = link.run(stim.events)
+    blocks = [b for b in model.blocks if b.state == "complete"]
+    assert all(b.mode == "D" for b in blocks), "a block may be dropped"
+    for partition in range(link.PARTITIONS):
+        engines = [b.engine for b in blocks if b.partition == partition]
+        assert engines == [0, 1] * QUEUE_ROUNDS, "partition %d: engines %s" % (partition, engines)
+    comments = ["queue: %d rounds %d cycles apart; in each, every partition takes two blocks"
+                % (QUEUE_ROUNDS, QUEUE_PERIOD),
+                "of 4 codewords with both passes, the second %d cycles behind the first," % QUEUE_LAG,
+                "so that it queues three codewords in cycles in which a burst of the",
+                "first block starts; partitions %s start a third of a round apart;"
+                % ", ".join("/".join(str(p) for p in group) for group in QUEUE_GROUPS),
+                "frames cut after their start beat move the dealer on between blocks",
+                "(blocks_erased counts them)",
+                "taps %s target %s sigma %.2f" % (taps, target, OPERATING_SIGMA)]
+    return write_case(out, "queue", stim, comments)
+
+
 def clear_run(stim, address, trigger=None, clears=CLEAR_RUN):
     """a plain read, an optional trigger beat, read and clears and a plain
     read of one counter in consecutive cycles"""
@@ -1257,7 +1316,8 @@ def case_clear(out, rng):
 CASES = [("workload", case_workload), ("lengths", case_lengths), ("seams", case_seams),
          ("reset", case_reset), ("config", case_config), ("status", case_status),
          ("lms", case_lms), ("coefficients", case_coefficients), ("adapter", case_adapter),
-         ("noisy", case_noisy), ("clear", case_clear), ("survivor", case_survivor)]
+         ("noisy", case_noisy), ("clear", case_clear), ("survivor", case_survivor),
+         ("queue", case_queue)]
 
 
 def main(out, seed, only=None):

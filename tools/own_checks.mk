@@ -102,3 +102,28 @@ scanshift-fault: scanshift-chains $(SCAN_MODELS) tb/scan_shift_tb.sv \
 	@echo "scanshift-fault: the cut chain fails the trace and the shift, as it must"
 
 .DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
+
+# The queue case runs in poppy, since the sign-off command's bench runs are
+# all taken; on a copy of the RTL whose extrinsics queue count ignores a
+# burst start it must fail.
+QUEUE := build/queue
+QUEUE_MUTANT := s/if (queue_push \&\& !burst_start) begin/if (queue_push) begin/
+.PHONY: queue-case queue-case-fault
+queue-case: $(OWN_RTL) tb/zigzag_tb.sv tests/cases/queue.stim tests/cases/queue.exp
+	@mkdir -p $(QUEUE)
+	timeout $(OWN_TIMEOUT) poppy sim -f tb/zigzag_tb.f --top zigzag_tb --seed 1 --threads $(OWN_THREADS) \
+	  +test=queue +cases=tests/cases > $(QUEUE)/rtl.log 2>&1; echo "exit $$?" >> $(QUEUE)/rtl.log
+	@grep -E 'BENCH|exit' $(QUEUE)/rtl.log
+	@grep -q '^exit 0$$' $(QUEUE)/rtl.log && grep -q 'BENCH PASS' $(QUEUE)/rtl.log
+
+queue-case-fault: $(OWN_RTL) tb/zigzag_tb.sv tests/cases/queue.stim tests/cases/queue.exp
+	rm -rf $(QUEUE)/fault && mkdir -p $(QUEUE)/fault
+	cp -r rtl $(QUEUE)/fault/rtl
+	sed -i '$(QUEUE_MUTANT)' $(QUEUE)/fault/rtl/teq_soft_store.v
+	@! cmp -s rtl/teq_soft_store.v $(QUEUE)/fault/rtl/teq_soft_store.v || { echo "FAIL queue case fault: the mutant was not applied"; exit 1; }
+	sed 's|^rtl/|$(QUEUE)/fault/rtl/|' tb/zigzag_tb.f > $(QUEUE)/fault/files.f
+	timeout $(OWN_TIMEOUT) poppy sim -f $(QUEUE)/fault/files.f --top zigzag_tb --seed 1 --threads $(OWN_THREADS) \
+	  +test=queue +cases=tests/cases > $(QUEUE)/fault.log 2>&1; echo "exit $$?" >> $(QUEUE)/fault.log
+	@grep -E 'BENCH|exit' $(QUEUE)/fault.log | tail -3
+	@grep -q '^exit 1$$' $(QUEUE)/fault.log && ! grep -q 'BENCH PASS' $(QUEUE)/fault.log
+	@echo "queue-case-fault: the extrinsics queue count mutant fails the queue case, as it must"

@@ -249,8 +249,11 @@ apart so that a decoder lane is free for each of these grants. Rounds are
 every block a slot (at 620, 16 blocks are ``A``). A copy of the RTL that
 counted these cycles in Verilator reached 33 in every partition.
 
-The sign-off command takes at most twelve runs of the bench, so the queue
-case follows the survivor case in one run (``+test=survivor,queue``).
+The sign-off command takes at most twelve runs of the bench and all twelve
+hold a case, while the bench runs one case a run, so the queue case does
+not run in the sign-off command's bench or mutant runs. ``make queue-case``
+runs it in the simulator, and ``make queue-case-fault`` runs it on a copy of
+the RTL with the extrinsics queue count mutant, which fails it.
 
 Surviving mutants
 -----------------
@@ -265,9 +268,11 @@ the read and clear logic. In R7's partition draw the five partition
 survivors below survive again, and the survivor case catches the trellis
 survivor (mutant 25 of the draw). The one in the
 trellis survivor and the one in the extrinsics queue count change outputs
-that the interface document specifies, and the survivor case, written after
-R6, and the queue case, written after R7, catch them. The others change no
-specified output, for the reason given.
+that the interface document specifies. The survivor case, written after
+R6, catches the first in the sign-off command's draw. The queue case,
+written after R7, catches the second in the simulator, but it is not among
+the sign-off command's runs, so the draw still counts that mutant as
+surviving. The others change no specified output, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +317,8 @@ specified output, for the reason given.
        free and a release finds no busy slot.
    * - ``!burst_start`` stuck at 1 in the extrinsics queue count
        (``u_part3``, top)
-     - Caught by the queue case. The count gains one whenever a codeword is
+     - Caught by the queue case, which the sign-off command does not run.
+       The count gains one whenever a codeword is
        queued in the cycle in which a burst starts. Grants pair with
        requests, so a high count changes nothing until it wraps at 32 with
        a codeword waiting. The grant then finds the queue empty and the
@@ -321,8 +327,8 @@ specified output, for the reason given.
        the cycle of a burst start more than twice in one partition. With
        the fault in any one of the eight partitions, the queue case fails
        in Verilator on the partition protocol assertion, and with the
-       assertions left out, as in the sign-off command's mutant runs, on
-       the bench's watchdog 3,000 cycles after the stimulus.
+       assertions left out on the bench's watchdog 3,000 cycles after the
+       stimulus.
    * - ``send_count == send_last`` inverted in ``send_busy`` (partition),
        ``send_busy`` ignored in ``dcs_ready`` (top)
      - Both let ``dcs_ready`` rise while the previous block is still being

@@ -45,8 +45,9 @@ simulation_lane() {
         "bench_top signoff run signoff/zigzag_teq.toml --only lock,design,bench -j $jobs --out $out/bench_top" \
         "bench_partition signoff run signoff/teq_partition.toml --only lock,design,bench -j $jobs --out $out/bench_partition" \
         "unit_benches make -s unit" \
-        "four_state make -s fourstate"
-    step faults_simulation make -s fourstate-fault unit-fault
+        "four_state make -s fourstate" \
+        "queue_case make -s queue-case"
+    step faults_simulation make -s fourstate-fault unit-fault queue-case-fault
 }
 
 # coverage and mutants of both levels
@@ -156,7 +157,7 @@ flow=$!
 wait $simulation $mutants $flow
 
 # summary in a fixed order, with the last lines of each failure
-order="lock bench_top bench_partition unit_benches four_state flow_partition flow_top
+order="lock bench_top bench_partition unit_benches four_state queue_case flow_partition flow_top
   early_partition early_top layout_partition layout_top sdc_partition sdc_top floorplan flat_timing port_budget clock_bounds clock_tree
   scan_shift equivalence faults_layout faults_clock_tree faults_port_budget faults_simulation
   faults_scan_shift faults_equivalence faults_budget_kept faults_clock_bounds

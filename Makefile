@@ -160,14 +160,17 @@ BUDGET_VIEWS := $(foreach name,slow fast,$(foreach analysis,min max,$(PART)/teq_
 
 # top layout, with the partitions as macros; the partitions' clk pins hang
 # on a tree of their own whose taps are PIN_TAP_CELL
-PIN_TAP_CELL ?= BUFx8_ASAP7_75t_L
-PIN_BRANCH_CELL ?= BUFx12f_ASAP7_75t_L
-PIN_ROOT_CELL ?= BUFx12f_ASAP7_75t_L
+PIN_TAP_CELL ?= BUFx10_ASAP7_75t_L
+PIN_BRANCH_CELL ?= BUFx16f_ASAP7_75t_L
+PIN_ROOT_CELL ?= BUFx16f_ASAP7_75t_L
 PIN_SPACING ?= 4
+PIN_BRANCH_SHARE ?= 0.55
+SCAN_HOLD_CELL ?= HB3xp67_ASAP7_75t_L
 TOP_ENV = SDC=$(TOP_SDC) NETLIST=$(TOP)/synth.v REPORTS=$(TOP)/reports \
   PARTITION_LEF=$(PART)/teq_partition.lef PARTITION_VIEWS=$(PART)/teq_partition \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SIGNOFF_MODE=func PIN_TAP_CELL=$(PIN_TAP_CELL) PIN_BRANCH_CELL=$(PIN_BRANCH_CELL) \
-  PIN_ROOT_CELL=$(PIN_ROOT_CELL) PIN_SPACING=$(PIN_SPACING)
+  PIN_ROOT_CELL=$(PIN_ROOT_CELL) PIN_SPACING=$(PIN_SPACING) PIN_BRANCH_SHARE=$(PIN_BRANCH_SHARE) \
+  SCAN_HOLD_CELL=$(SCAN_HOLD_CELL)
 TOP_COMMON := flow/setup.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(PART)/teq_partition.lef $(PART)/teq_partition_slow.lib
 
 $(eval $(call stamp,$(TOP)/1_floorplan.stamp,$(TOP)/synth.v flow/floorplan_top.tcl $(TOP_COMMON),$(TOP_ENV)))
@@ -308,8 +311,13 @@ signoff: partition-final top-final
 test:
 	tests/check.sh
 
-# the release bars of both levels, after make signoff
+# the release bars of both levels, after make signoff and a commit of the
+# figures that it recorded, so that the hand-off manifest, written afresh
+# here, names a commit without changes
 release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || \
+	  { echo "FAIL release: the tree has uncommitted changes; commit the sign-off record (runs/signoff.csv) first"; exit 1; }
+	@$(MAKE) -s handoff
 	@status=0; \
 	signoff run signoff/teq_partition.toml --release -j $(PARTITION_SIGNOFF_JOBS) --out build/release/teq_partition || status=1; \
 	signoff run signoff/zigzag_teq.toml --release -j $(TOP_SIGNOFF_JOBS) --out build/release/zigzag_teq || status=1; \

@@ -13,7 +13,12 @@ review of release 1.2 (run R5), rows E1 to E3 from the review of the
 read and clear command that release 1.3 adds as an ECO, rows K1 to K5 from
 the review of release 1.4's plan before it was filed, and rows V1 to V11
 from an independent review of its clock plan, read before the release's
-tree was chosen.
+tree was chosen. Rows L1 to L4 come from the review of release 1.5's plan
+before it was filed, and rows P1 to P12 from a review of release 1.5's
+rebuilt pin tree, the routed repair on the sign-off command's extraction
+and the scripted hold ECO. That review read the change after its first
+trials (T29 to T45) and before the trials that chose the release's cells
+(T46 to T54).
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -327,4 +332,84 @@ partition's outline, RTL, layout and views stay as they were.
      - The plan cites a record section that did not exist.
      - minor
      - Written (Zigzag-TEQ run record, section Release 1.4 clock plan).
+     - Read.
+   * - L1
+     - The trial parasitics read the ``clk`` pins about 10 ps earlier than sign-off, so they cannot serve as the correlated extraction untraced.
+     - major
+     - Traced on R7's top: the sign-off command sets the cut layers' via resistances before it extracts, and the technology LEF leaves them at zero. ``flow/extract_rc.tcl`` sets them, the trial and the top's routed stages use it, and its SPEF equals sign-off's but for the date.
+     - ``make correlation`` on R7, rows (i) to (iv) (``runs/excerpts/correlation_r7_*.txt``).
+   * - L2
+     - Flow and sign-off time the partition ports on different views by design, and sign-off reports no pin arrival.
+     - moderate
+     - The pins are compared flat through the port budget check on both sides, and the paths only between the top's registers and the chip ports; partition port ends stay with ``make port-budget``.
+     - ``make correlation`` (pins and paths), ``make port-budget``.
+   * - L3
+     - A bound of R7 plus 1% on hold buffers conflicts with a correlated margin and with pins moving earlier.
+     - moderate
+     - Release 1.4's targets stay as ceilings, the margin comes from the correlation table (3 ps), and the buffers by class are set beside R7's.
+     - ``make hold-buffers`` on the release 1.5 run.
+   * - L4
+     - The ``scan_out`` miss was placed at two instances where the check names one, and matching the pins lowers the lower-row copies' least delay.
+     - moderate
+     - Measured per instance after the tree: the register after each partition is clocked up to 40 ps after the partitions' mean, so each partition-to-run link gets a hold buffer at stitching (``HB3xp67``); the last partition's outputs to the chip keep theirs.
+     - ``make port-budget`` ``scan_out`` shares per instance, both modes, SS, TT and FF.
+   * - P1
+     - The rebuilt tree still misses the bracket and the spread: an M7 VSS strap covers column 2's pin x, and the halves route on different layers.
+     - major
+     - M7 straps at a 16th of the partition pitch with every column's pins midway between pairs; the branches stand 55% of the way towards their inner taps and the scan outputs' hold buffers are placed at stitching; the nets' layers were held in trials T43 to T45 and that was dropped, since it lengthened the root net. The spread stays pending with its best figure.
+     - ``make port-budget`` pin edges in trials T46 to T54 and the release run.
+   * - P2
+     - No record shows the committed state working; three trials are byte-identical.
+     - major
+     - Every trial is recorded with its figures, the identical ones as such (routing priority and length holds changed nothing).
+     - Run record, section Release 1.5 pin tree.
+   * - P3
+     - Feeding the pin tree's root from the trunk loses the middle buffer's common-path credit, about 6 ps at SS and 4 ps at FF on partition-to-spine paths.
+     - moderate
+     - None: feeding it from the middle buffer's output adds a stage of about 40 ps to the pins and breaks the bracket. Every least delay of the set is measured flat with the credit that remains.
+     - ``make port-budget`` least delays.
+   * - P4
+     - The trunk's last net, now shared by both trees, is held before the tree is built and so has no non-default rule.
+     - moderate
+     - None in release 1.5: giving it the rule moves both trees and was not tried before the release's cells were chosen.
+     - ``make clock-tree`` insertion and skew against R7.
+   * - P5
+     - The H-tree's middle net keeps the pin tree's rule, and its comment was stale.
+     - minor
+     - Kept, as in release 1.4, at the wider spacing; the comment says so.
+     - Read.
+   * - P6
+     - The pin tree's placement checks no overlap.
+     - moderate
+     - None in the script: its row holds only tap cells, 8 um or more away, and every later stage's placement check fails an overlap.
+     - ``check_placement`` in the tree and route stage logs.
+   * - P7
+     - The ECO's list printed every slack as 0.0, in seconds.
+     - moderate
+     - Printed in ps.
+     - The ECO's list in the release run.
+   * - P8
+     - The ECO stops silently at 1,000 ends and nothing times the result.
+     - moderate
+     - It fails at 1,000 ends and prints the worst hold at each corner after its reroute.
+     - The ECO stage log.
+   * - P9
+     - The ECO takes partition input pins, timed on budget views, with one fixed buffer.
+     - moderate
+     - Kept: the budget views stand for the set in the flow, and one hold buffer (10 to 17 ps) covers the 1 ps that the ECO looks for; ``make port-budget`` judges the set.
+     - The ECO's list, ``make port-budget``.
+   * - P10
+     - The 3 ps margin is derived from functional hold at FF between the top's registers and the ports only.
+     - moderate
+     - The plan says so; shift, TT and SS hold are judged by the sign-off command at every corner.
+     - Sign-off ``timing`` group, both modes, three corners.
+   * - P11
+     - The setup repair rounds still extract with the router's own engine.
+     - moderate
+     - Kept: the rounds are the router's own and close setup with margin; the sign-off command judges setup.
+     - Sign-off setup slack, ``make correlation`` setup row.
+   * - P12
+     - The plan lacks the pins' window, and the plan and integration notes describe the old tree.
+     - minor
+     - Written: window by corner in the plan's section Clock, reset, scan and modes; the tree described anew in both.
      - Read.

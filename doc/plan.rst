@@ -433,13 +433,38 @@ There is one clock, ``clk``, and no asynchronous domain. It enters at the
 lower-left corner, climbs on M7 over ``u_part0`` to the spine, runs along the
 spine to its centre, and is spread by a balanced H-tree to four column taps.
 Each tap feeds its column's spine registers. The partitions' ``clk`` pins
-hang on a tree of their own from the H-tree's middle buffer, two levels like
-the taps', with a tap at each column, so that the eight pins arrive
-together. The tree builder never buffers it, but it takes each pin's arrival
-through it, with the partition's mean register insertion from its view, as
-the point that the top's registers are balanced to. Clock gates are placed
-at the centre of their registers, and gates with 16 registers or more are
-sized up, before the tree is built.
+hang on a tree of their own, a root that the trunk feeds beside the
+H-tree's middle buffer, two branch buffers and a tap at each column, so
+that the eight pins arrive together. Its buffers stand on the row above
+the H-tree's and are placed from the pins' coordinates: each tap's output
+over its column's pins, each branch's output midway between its taps'
+inputs and the root's output midway between the branches' inputs, with the
+left half mirrored, so that the two halves are mirror images to a site.
+The M7 straps repeat 16 times a partition pitch (10.314 um) with every
+column's pins midway between two pairs, so that each tap's wire finds the
+same neighbours. The tree's nets are held and routed at twice the width
+and four times the spacing. The tree builder never buffers it, but it takes
+each pin's arrival through it, with the partition's mean register insertion
+from its view, as the point that the top's registers are balanced to. Clock
+gates are placed at the centre of their registers, and gates with 16
+registers or more are sized up, before the tree is built.
+
+The partition set brackets the arrival at the pins (section Clock latency).
+The early and late edges of one pin differ by the derates of the timing
+checks (0.95 and 1.05 on cells and wires) and by the early and late slews,
+which together put the early edge at 0.878 of the late one at every corner
+on this tree (runs R7 and T29 to T48). A pin therefore keeps the bracket
+when its late edge lies in the window below, and the spread of the eight
+pins must fit inside it. The window is narrowest at FF, where the tree is
+aimed.
+
+======= ================= ================= ===================
+Corner  Bracket           Late edge window  Width
+======= ================= ================= ===================
+SS      305 to 360 ps     347.4 to 360 ps   12.6 ps
+TT      240 to 285 ps     273.3 to 285 ps   11.7 ps
+FF      205 to 240 ps     233.5 to 240 ps   6.5 ps
+======= ================= ================= ===================
 
 The top's registers fall into groups by what they meet, found by query in
 the netlist (``flow/clock_groups.tcl``). Capture registers take partition
@@ -513,14 +538,28 @@ the timing checks, which credit the tree's common part, and is not counted
 into the skew a second time.
 
 Hold is repaired once, on extracted wires after detailed routing, and pads
-only the ends that miss the margin of 10 ps (the flow's extraction reads
-the tree up to 5 ps faster than sign-off's). The rounds of repair that
-follow close setup alone, and a last pass takes the few ends that
-rerouting moved. The setup repair after the tree and on global routes pads,
-on its own, ends that miss hold by far on estimates, chiefly the first flop
-behind each chip ``scan_in`` (95 and 91 buffers in run T28). Two ends that
-sign-off's extraction still times short get one buffer each by an ECO on
-the routed top (``flow/hold_eco_ends.txt``).
+only the ends that miss the margin of 3 ps. The routed stages read the
+sign-off command's extraction (OpenROAD's extractor with the platform's via
+resistances) and time each gate input alone, as the sign-off timer does. On
+release 1.4's top this timing agrees with sign-off within 0.1 ps on the
+worst hold ends at FF, and the reroute after a repair moved the worst hold
+end by 1.7 ps (Zigzag-TEQ run record, section Correlation with sign-off).
+The margin is the first rounded up to 1 ps plus the second rounded up to 2
+ps. The rounds of repair that follow close setup alone, and a last pass
+takes the few ends that rerouting moved. The setup repair after the tree
+and on global routes pads, on its own, ends that miss hold by far on
+estimates, chiefly the first flop behind each chip ``scan_in``. An ECO on
+the routed top gives one hold buffer to each end that the run's own
+extraction still times below 1 ps, at SS or FF, and lists them
+(``flow/hold_eco.tcl``).
+
+Each partition's ``scan_out`` reaches the first register of the next run of
+the chain through a hold buffer (``HB3xp67``, about 25 ps at FF). The set
+promises the top only -7 ps of least delay there, counted from the
+partitions' mean late register arrival, while the register that follows in
+the chain is clocked with the top's latest groups, up to 40 ps after that
+mean. The last partition's outputs go to the chip's ports, whose own output
+delays hold them.
 
 ``rst_n`` passes a two-flop synchroniser at the lower-left corner and a
 pipeline of three stages, the same depth to every partition, and reaches the

@@ -125,8 +125,10 @@ foreach {group latency} $::env(CLOCK_GROUP_LATENCY) {
 
 
 # The pins' tree crosses the spine's crowded middle, where in a trial a detour
-# of one branch put its pins 8 ps after the others. Double width and spacing keep
-# its wires short and on the upper layers.
+# of one branch put its pins 8 ps after the others. Double width and wide
+# spacing keep its wires short, on the upper layers and away from their
+# neighbours. The H-tree's middle net keeps the rule that it had when it fed
+# the pins.
 create_ndr -name clock_pins -width *2 -spacing *$::env(PIN_SPACING)
 foreach net [lrange $pin_nets 1 end] {
   assign_ndr -ndr clock_pins -net $net

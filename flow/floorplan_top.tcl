@@ -327,8 +327,12 @@ for {set column 0} {$column < 4} {incr column} {
   set mirrored [expr {$x < $pins_middle_x - 1.0}]
   lappend tap_input_x [expr {$x - [pin_offset $pin_cell Y $mirrored] + [pin_offset $pin_cell A $mirrored]}]
 }
-set branch_x [list [expr {([lindex $tap_input_x 0] + [lindex $tap_input_x 1]) / 2}] \
-  [expr {([lindex $tap_input_x 2] + [lindex $tap_input_x 3]) / 2}]]
+# The inner half of each branch crosses the spine's busier middle, so the
+# branch stands a share of the way from its outer tap's input towards its
+# inner one
+set share $::env(PIN_BRANCH_SHARE)
+set branch_x [list [expr {[lindex $tap_input_x 0] + $share * ([lindex $tap_input_x 1] - [lindex $tap_input_x 0])}] \
+  [expr {[lindex $tap_input_x 3] + $share * ([lindex $tap_input_x 2] - [lindex $tap_input_x 3])}]]
 set branch_input_x {}
 foreach x $branch_x {
   set mirrored [expr {$x < $pins_middle_x - 1.0}]

@@ -24,7 +24,7 @@ foreach corner $corners {
     }
     set name [get_full_name $pin]
     if {![dict exists $ends $name]} {
-      dict set ends $name [format "%s %.1f" $corner [$end slack]]
+      dict set ends $name [format "%s %.1f" $corner [sta::time_sta_ui [$end slack]]]
     }
   }
 }
@@ -39,12 +39,20 @@ dict for {name figure} $ends {
 }
 close $file
 puts "hold ECO: $count buffers"
+if {$count >= 1000} {
+  error "hold ECO: 1000 ends or more below the margin; the routed repair left far too much"
+}
 
 if {$count > 0} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt
+  extract_as_signoff $platform/rcx_patterns.rules
+  foreach corner $corners {
+    set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -group_path_count 1 -corner $corner] 0] slack]]
+    puts [format "hold ECO: worst hold after the ECO at %s %.1f ps" $corner $worst]
+  }
 }
 check_routes $::env(REPORTS)
 write_db $::env(DB_OUT)

@@ -82,12 +82,31 @@ dict for {index members} $segments {
   }
 }
 
+# Each partition's scan_out reaches the next chain register through a hold
+# buffer (SCAN_HOLD_CELL). The partition set lets the top count on a least
+# delay of only -7 ps there, and the first register of a run is clocked
+# with the latest of the top's groups (release 1.4: -11.5 ps at u_part0,
+# FF). The buffer's delay also counts into the set's setup share of 23.5%,
+# which a buffer of about 25 ps at FF took to 24.8% in a trial. The last
+# partition's outputs go to the chip's ports and keep their own delays.
+set hold_cell [[ord::get_db] findMaster $::env(SCAN_HOLD_CELL)]
+set held 0
 for {set k 0} {$k < $chains} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set count 0
   for {set index 0} {$index < 8} {incr index} {
     if {[dict exists $runs $index $k]} {
       set run [dict get $runs $index $k]
+      if {$index > 0 && [llength $run]} {
+        set buffer [odb::dbInst_create $block $hold_cell scan_hold_${k}_u_part[expr {$index - 1}]]
+        [$buffer findITerm A] connect $net
+        set net [scan_net scan${k}_hold_u_part[expr {$index - 1}]]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[[lindex $run 0] getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr held
+      }
       set net [stitch_flops $net $run "scan$k"]
       incr count [llength $run]
     }
@@ -100,4 +119,6 @@ for {set k 0} {$k < $chains} {incr k} {
   drive_port "scan_out\[$k\]" [[dict get $parts 7] findITerm "scan_out\[$k\]"]
   puts "chain $k: $count top flops and chain $k of each partition"
 }
+puts "scan: $held hold buffers behind the partitions' scan outputs"
+
 remove_idle_ties

@@ -23,20 +23,20 @@ zigzag_teq,bench_net_symbols_per_cycle,6.99
 zigzag_teq,bench_pass2_stall_cycles,112
 zigzag_teq,bench_sample_wait_cycles,224
 zigzag_teq,bench_turnaround_cycles,18
-zigzag_teq,cell_area_um2,9400.6
+zigzag_teq,cell_area_um2,9354.15
 zigzag_teq,core_area_um2,31681.8
 zigzag_teq,die_area_um2,159817
 zigzag_teq,excepted_endpoints,4
 zigzag_teq,exceptions,3
-zigzag_teq,hold_slack_ns,0.000914
+zigzag_teq,hold_slack_ns,0.003054
 zigzag_teq,max_delays_ns,0.888
 zigzag_teq,period_ns,0.888
-zigzag_teq,power_mw,308.352
-zigzag_teq,setup_slack_ns,0.025181
+zigzag_teq,power_mw,308.24
+zigzag_teq,setup_slack_ns,0.026001
 zigzag_teq,synth_cells,42698
 zigzag_teq,timed_endpoints,55006
-zigzag_teq,top_power_mw,21.1538
-zigzag_teq,wire_length_um,835759
+zigzag_teq,top_power_mw,21.0413
+zigzag_teq,wire_length_um,815974
 zigzag_teq_eco,bench_cycles,3740
 zigzag_teq_eco,bench_decoder_idle_cycles,271
 zigzag_teq_eco,bench_net_symbols_per_cycle,6.99

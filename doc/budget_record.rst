@@ -753,3 +753,84 @@ of the section above to the tenth of a picosecond
 1.4's. The ``scan_out`` least delay and the clk pins' late edges stay
 missed against the set and listed in ``signoff/pending``
 (``port_budget``).
+
+Release 1.5 (run R8)
+--------------------
+
+Run R8 is release 1.5's ``make signoff`` from a clean clone of commit
+d3b32c0. The partition and its sign-off run are release 1.4's; the top is
+rebuilt with release 1.5's pin tree, scan link buffers and routed repair.
+Its final DEF has the checksum of trial T58's.
+
+Flat timing, in slack in picoseconds (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 70.0 / 65.6
+     - 197.7 / 29.0
+     - 4626.0 / 65.6
+     - 4753.7 / 29.0
+   * - ``u_part1``
+     - 49.9 / 68.8
+     - 192.0 / 31.1
+     - 4605.9 / 68.8
+     - 4748.0 / 31.1
+   * - ``u_part2``
+     - 68.2 / 67.4
+     - 193.6 / 31.0
+     - 4624.2 / 67.4
+     - 4749.6 / 31.0
+   * - ``u_part3``
+     - 32.5 / 66.1
+     - 183.8 / 31.2
+     - 4588.5 / 66.1
+     - 4739.8 / 31.2
+   * - ``u_part4``
+     - 71.5 / 81.2
+     - 215.4 / 30.1
+     - 4627.5 / 81.2
+     - 4771.4 / 30.1
+   * - ``u_part5``
+     - 49.7 / 87.2
+     - 189.4 / 31.4
+     - 4605.7 / 87.2
+     - 4745.4 / 31.4
+   * - ``u_part6``
+     - 108.1 / 75.3
+     - 228.0 / 34.8
+     - 4664.1 / 75.3
+     - 4784.0 / 34.8
+   * - ``u_part7``
+     - 84.7 / 68.6
+     - 173.0 / 30.8
+     - 3729.5 / 68.6
+     - 3817.8 / 30.8
+   * - whole run
+     - 23.5 / 5.9
+     - 173.0 / 3.1
+     - 445.8 / 5.9
+     - 613.1 / 3.1
+
+Every figure is positive. The least port setup slack is 32.5 ps at
+``u_part3`` (functional, SS; R7: 60.8 ps at ``u_part5``) and the least port
+hold slack 29.0 ps at ``u_part0`` (FF; R7: 34.6 ps).
+
+The port budget check (``make port-budget``,
+``runs/excerpts/port_budget_check_r8.txt``) keeps every share and least
+delay of the set. The ``scan_out`` least delay is +15.8 ps against -7 ps
+(R7: -11.5 ps), with the hold buffer on each partition-to-run scan link,
+and its setup share 22.5% against 23.5%. The ``clk`` pins arrive at 307.6
+to 357.5 ps at SS, 243.3 to 283.9 ps at TT and 207.1 to 242.2 ps at FF,
+with derates: every early edge and the late edges at SS and TT are kept,
+and the right half's late edges at FF come up to 2.2 ps past the bracket
+(R7: 3.3, 0.3 and 1.8 ps past at SS, TT and FF). No budget that release 1.3
+kept is missed (``make budget-kept``), and the pins lie within the clock
+bounds of release 1.4 (``make clock-bounds``). The one miss stays listed in
+``signoff/pending`` (``port_budget``).

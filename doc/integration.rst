@@ -10,10 +10,12 @@ end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
 to R6 are described in the run table (Runs).
 
-Release 1.4 (run R7) is described here. It holds release 1.3's read and
+Release 1.5 (run R8) is described here. It holds release 1.3's read and
 clear command in the top's status unit (Zigzag-TEQ interface, section "Read
 and clear"), folded into the sources, and rebuilds the top from them under
-a new clock plan (Zigzag-TEQ plan, section Clock, reset, scan and modes).
+release 1.4's clock plan with release 1.5's pin tree, scan link buffers and
+routed repair on the sign-off command's extraction (Zigzag-TEQ plan,
+section Clock, reset, scan and modes).
 The partition, its LEF, netlist and Liberty views, the constraint set, and
 the top's outline and pins are release 1.3's; the partition's GDS has
 release 1.3's content, with new dates in its headers. The top's placement
@@ -124,15 +126,16 @@ in each rail is shared out as below. A sparser bump array raises the top's
 share.
 
 =========== ====== ============================
-Level       Limit  R7, VDD / VSS
+Level       Limit  R8, VDD / VSS
 =========== ====== ============================
 partition   1%     0.383% / 0.387%
-top         2%     1.480% / 1.534%
-sum         3%     1.863% / 1.921%
+top         2%     1.325% / 1.360%
+sum         3%     1.708% / 1.748%
 =========== ====== ============================
 
-The figures are those of the sign-off runs of R7 and of the project's IR sum
-check on them.
+The figures are those of the sign-off runs of R8 and of the project's IR sum
+check on them (R7: 1.863% / 1.921% in sum, before the top's M7 straps came
+closer together).
 
 Clock
 -----
@@ -142,9 +145,12 @@ the spine. A fixed trunk of BUFx12f buffers runs along the spine to its
 centre, and an H-tree of two levels spreads it to four column taps. Each
 tap feeds the spine registers of its column, below it the router's tree
 builder, which balances them to the partitions' registers. The partitions'
-``clk`` pins hang on a tree of their own from the H-tree's middle buffer:
-two fixed branch buffers and one fixed tap at each column, at the x of the
-column's ``clk`` pins, each driving the pins of its two partitions. The
+``clk`` pins hang on a tree of their own, whose root the trunk feeds beside
+the H-tree's middle buffer: two fixed branch buffers and one fixed tap at
+each column, at the x of the column's ``clk`` pins, each driving the pins of
+its two partitions. The tree is placed from the pins' coordinates with its
+left half mirrored, and the top's M7 straps repeat 16 times a partition
+pitch (10.314 um), so every column's pins stand midway between two pairs. The
 chip's tree must deliver ``clk`` to the subsystem's pin balanced with the
 front end and the outer FEC, because the link budgets count from the mean
 clock arrival at the port registers.
@@ -156,16 +162,17 @@ partition's views). The top is closed against the partition set with
 these figures (Budget record, section Run R5).
 
 Insertion through both levels, from the top's ``clk`` pin to the latest flop
-or SRAM clock pin in any partition, is 553.0 ps and skew 101.0 ps at SS,
-both nominal (run R7, clock tree check; release 1.3: 600.7 and 102.9 ps).
+or SRAM clock pin in any partition, is 554.4 ps and skew 98.9 ps at SS,
+both nominal (run R8, clock tree check; release 1.4: 553.0 and 101.0 ps).
 The limits are 650 ps and 120 ps.
 
 The partition constraint set assumes a source latency at the partition's
 ``clk`` pin, which stands for the top's tree. The table compares that
 assumption with the clock arrival that each instance measured in the top's
 final layout. Arrivals are the early and late values with the 5% derates, in
-ps, at the pin, from the port budget check on the layouts and parasitics
-of run R7 (``make port-budget``, which also gives every tap).
+ps, at the first buffer inside the pin, from the port budget check on the
+layouts and parasitics of run R8 (``make port-budget``, which also gives
+every tap).
 
 .. list-table::
    :header-rows: 1
@@ -179,44 +186,44 @@ of run R7 (``make port-budget``, which also gives every tap).
      - 240 to 285
      - 205 to 240
    * - ``u_part0``
-     - 313.4 to 357.0
-     - 245.7 to 280.1
-     - 208.2 to 237.3
-   * - ``u_part1``
-     - 313.3 to 357.0
-     - 245.6 to 280.0
-     - 208.1 to 237.2
-   * - ``u_part2``
-     - 313.5 to 357.2
-     - 245.5 to 280.0
-     - 208.0 to 237.1
-   * - ``u_part3``
-     - 313.4 to 357.1
-     - 245.5 to 279.9
+     - 308.3 to 350.7
+     - 244.1 to 278.1
      - 207.9 to 237.0
+   * - ``u_part1``
+     - 308.2 to 350.5
+     - 243.9 to 277.9
+     - 207.7 to 236.8
+   * - ``u_part2``
+     - 307.6 to 350.0
+     - 243.3 to 277.2
+     - 207.1 to 236.1
+   * - ``u_part3``
+     - 307.6 to 349.9
+     - 243.3 to 277.2
+     - 207.1 to 236.1
    * - ``u_part4``
-     - 319.0 to 363.3
-     - 250.3 to 285.3
-     - 212.2 to 241.8
-   * - ``u_part5``
-     - 318.8 to 363.1
-     - 250.2 to 285.2
-     - 212.1 to 241.6
-   * - ``u_part6``
-     - 317.6 to 361.8
-     - 249.2 to 284.1
-     - 211.2 to 240.7
-   * - ``u_part7``
-     - 317.5 to 361.6
+     - 314.3 to 357.5
      - 249.1 to 283.9
-     - 211.1 to 240.5
+     - 212.4 to 242.2
+   * - ``u_part5``
+     - 314.2 to 357.5
+     - 249.1 to 283.9
+     - 212.4 to 242.2
+   * - ``u_part6``
+     - 313.9 to 357.2
+     - 249.0 to 283.8
+     - 212.4 to 242.2
+   * - ``u_part7``
+     - 313.8 to 357.1
+     - 248.9 to 283.7
+     - 212.3 to 242.0
 
-The pins of the left columns (``u_part0`` to ``u_part3``) and the right
-ones differ by up to 6.3 ps at SS and 4.8 ps at FF (late edges). Every
-early edge is kept, and the late edges come up to 3.3 ps (SS), 0.3 ps (TT)
-and 1.8 ps (FF) past the bracket (release 1.3: 8.2, 4.3 and 4.3 ps),
-within release 1.4's clock bounds of 368.2, 289.3 and 244.3 ps (Budget
-record, section Release 1.4 (run R7)).
+The pins of each half agree within 1.0 ps at every corner, and the right
+half (``u_part4`` to ``u_part7``) arrives 6.4 to 7.6 ps after the left at SS
+and 5.0 to 6.1 ps at FF. Every early edge and every late edge at SS and TT
+is kept; the right half's late edges at FF come up to 2.2 ps past the
+bracket (release 1.4: 3.3, 0.3 and 1.8 ps past at SS, TT and FF), within
+the clock bounds of release 1.4 (244.3 ps at FF).
 
 Reset
 -----
@@ -246,18 +253,22 @@ takes the data half a period later. The top's own segments change clock
 branch only at a partition, so the top has no lockup latches of its own. The
 scan flops have only an inverting output, and every chain has an odd number
 of them, so each chain inverts from end to end. The counts below are from the chain trace of the
-final netlists of run R7 (``make scanshift-chains``, in ``make signoff``).
+final netlists of run R8 (``make scanshift-chains``, in ``make signoff``).
 
 =============================== ======================================
-Item                            R7
+Item                            R8
 =============================== ======================================
 flops a partition               8,978, with 8 lockup latches
 flops a partition chain         1,123 (chain 7: 1,117)
 top's own flops                 12,584
-top's own flops a chain         1,578 (chain 7: 1,538)
-top chain length                10,562 (chain 7: 10,474)
+top's own flops a chain         1,577 (chain 7: 1,545)
+top chain length                10,561 (chain 7: 10,481)
 flops on chains, both levels    84,408 of 84,408
 =============================== ======================================
+
+Each partition's ``scan_out`` reaches the first top register of the next
+segment through a hold buffer (``HB3xp67``), 56 in all; ``u_part7``'s go to
+the chip's ``scan_out`` ports without one.
 
 Shift runs at 100 MHz (10 ns) on the same clock root with ``scan_en`` high.
 The tester's budgets at the top are 30% of the period on ``scan_en`` and
@@ -272,7 +283,8 @@ Views
 ``make handoff`` builds every view below into ``build/handoff`` from the
 flow's final databases and the sign-off runs' parasitics, after ``make
 signoff`` (or the flow and both sign-off runs) has produced them. Release
-1.4's views are those of run R7 (``runs/handoff_manifest_r7.txt``).
+1.5's views are those of run R8 (``runs/handoff_manifest_r8.txt``), and
+release 1.4's those of run R7 (``runs/handoff_manifest_r7.txt``).
 Release 1.3's views come from its commit (d36db25), where ``make
 eco-handoff`` builds them into ``build/handoff_eco`` with the ECO'd top's
 database and sign-off run, and ``make eco-handoff-check`` reads them back.
@@ -355,7 +367,7 @@ side less the clock's source latency of that side, which the plain delay
 still receives. The source latencies are those of the corner, so the
 partition's bracket is 305 to 360 ps at SS, 240 to 285 ps at TT and 205 to
 240 ps at FF. The worst port slack in ps in functional mode, from the
-read-back of the R7 layouts in the layout tool, against the own
+read-back of the R8 layouts in the layout tool, against the own
 constraints as written in the same make run:
 
 .. list-table::
@@ -382,26 +394,26 @@ constraints as written in the same make run:
      - 124.10 / 124.09
      - 13.87 / 13.90
    * - top SS
-     - 91.28 / 91.15
-     - 63.35 / 63.49
-     - 89.41 / 89.36
-     - 154.99 / 154.94
+     - 91.00 / 91.08
+     - 44.33 / 44.38
+     - 85.22 / 85.19
+     - 149.87 / 149.84
    * - top TT
-     - 184.94 / 184.77
-     - 41.24 / 41.20
-     - 163.91 / 163.78
-     - 107.42 / 107.39
+     - 214.96 / 214.81
+     - 23.11 / 23.01
+     - 163.94 / 163.88
+     - 105.54 / 105.62
    * - top FF
-     - 240.03 / 239.81
-     - 23.54 / 23.53
-     - 195.64 / 195.47
-     - 78.87 / 78.91
+     - 273.09 / 273.04
+     - 8.11 / 8.02
+     - 195.46 / 195.36
+     - 76.90 / 76.94
 
 The partition's figures are those of R4 to the hundredth, since its layout
 has not changed. In R4 the own figures equalled the sign-off runs' output
 setup and hold slack at every corner. The small remainder is the two
 timers' delay calculation. Shift mode agrees as closely. The read-back of
-the R7 layouts passed on every view and checksum.
+the R8 layouts passed on every view and checksum.
 ``make handoff-faults`` repeats it on copies with one pin taken out of the
 LEF, the parasitics of one net cut out of a SPEF, one port renamed in an
 SDC, the early source latency dropped from a plain SDC and one Liberty view
@@ -430,12 +442,12 @@ Known limitations
   takes a reference pin as sign-off's does (Views, above). The plain files
   do not depend on it.
 - The revised partition set's clock bracket was set from run R2, and the
-  top of run R7 reaches the partitions' ``clk`` pins up to 3.3 ps after its
-  late edge (Clock, above). The ``scan_out`` least delay is -11.5 ps
-  against -7 ps at ``u_part0``; every other share and least delay of the
-  set is kept (Budget record, section Release 1.4 (run R7)). Flat timing across
-  both levels, which needs no budget, is positive.
-- Both levels pass their whole sign-off runs of R7 with the release bars,
+  top of run R8 reaches the right half's ``clk`` pins up to 2.2 ps after
+  its late edge at FF (Clock, above). Every share and least delay of the
+  set is kept, ``scan_out`` at +15.8 ps against -7 ps (Budget record,
+  section Release 1.5 (run R8)). Flat timing across both levels, which
+  needs no budget, is positive.
+- Both levels pass their whole sign-off runs of R8 with the release bars,
   and flat timing across both levels is positive in both modes at SS and
   FF. DRC was judged on a sample of windows (README, section What is
   closed and open).

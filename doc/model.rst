@@ -262,9 +262,10 @@ The sign-off command runs the testbench on mutants of the RTL, drawn at each
 level. A partition mutant acts in all eight instances, a top mutant in the one
 instance named. The mutants below survive every case in the draw of R4,
 which the runs of R5, R6 and R7 repeat at the partition and at the top;
-R6's top draw comes from release 1.3's patched RTL and R7's from the
-folded sources, and both give the same eight survivors, none of them in
-the read and clear logic. In R7's partition draw the five partition
+R6's top draw comes from release 1.3's patched RTL and R7's and R8's from
+the folded sources, and all give the same eight survivors, none of them in
+the read and clear logic (R8: 26 of 30 and 16 of 20 at the top, 28 of 30
+and 17 of 20 in the partition). In R7's partition draw the five partition
 survivors below survive again, and the survivor case catches the trellis
 survivor (mutant 25 of the draw). The one in the
 trellis survivor and the one in the extrinsics queue count change outputs

@@ -345,6 +345,51 @@ repaired.
      -
      -
      - every instance and the top positive, both modes, SS and FF (as T28)
+   * - T38
+     - trial
+     - release 1.5's routed repair on the sign-off extraction, margin 3 ps, first mirrored pin tree
+     -
+     -
+     -
+     -
+     -
+     - pins 349.2 to 354.1 ps at SS, FF early edge 203.3 ps; ``scan_out`` -7.2 ps
+   * - T58
+     - d3b32c0
+     - release 1.5's top, trial parasitics and port budget check
+     -
+     -
+     -
+     - 5 / 68 tracks
+     -
+     - pins 207.1 to 242.2 ps at FF; ``scan_out`` +15.8 ps; 2,337 hold buffers
+   * - R8 partition
+     - d3b32c0
+     - release 1.5: GDS, whole sign-off run and release bars: SIGNOFF PASS
+     - +37.4
+     - 0
+     - +12.7 (FF)
+     - 0 at global route
+     - 0
+     - release 1.4's partition
+   * - R8 top
+     - d3b32c0
+     - release 1.5: GDS, whole sign-off run and release bars: SIGNOFF PASS
+     - +26.0
+     - 0
+     - +3.1 (FF)
+     - 5 / 68 tracks, all with free tracks
+     - 0
+     - 9,354.1 um2 cells, 2,393 hold buffers; skew 98.9 ps at SS (as T58)
+   * - R8 flat
+     - d3b32c0
+     - flat timing of both levels, port budget, clock bounds
+     - +23.5
+     - 0
+     - +3.1 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF; port budget misses the FF late edge by 2.2 ps
 
 Records
 -------
@@ -359,5 +404,6 @@ Records
 - Partition clock pins and budget views (C1 to C8)
 - Hand-off SDC
 - ECO of the read and clear command (E1 to E4)
-- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5), 1.3 (R6) and 1.4 (R7), and
-  release 1.4's clock plan (T0 to T28)
+- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5), 1.3 (R6), 1.4 (R7) and 1.5 (R8),
+  release 1.4's clock plan (T0 to T28), release 1.5's pin tree and scan
+  outputs (T29 to T60) and the correlation with sign-off

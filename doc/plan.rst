@@ -437,9 +437,11 @@ hang on a tree of their own, a root that the trunk feeds beside the
 H-tree's middle buffer, two branch buffers and a tap at each column, so
 that the eight pins arrive together. Its buffers stand on the row above
 the H-tree's and are placed from the pins' coordinates: each tap's output
-over its column's pins, each branch's output midway between its taps'
-inputs and the root's output midway between the branches' inputs, with the
-left half mirrored, so that the two halves are mirror images to a site.
+over its column's pins, each branch's output 55% of the way from its outer
+tap's input towards its inner one, whose wire crosses the spine's busier
+middle, and the root's output midway between the branches' inputs, with
+the left half mirrored, so that the two halves are mirror images to a
+site.
 The M7 straps repeat 16 times a partition pitch (10.314 um) with every
 column's pins midway between two pairs, so that each tap's wire finds the
 same neighbours. The tree's nets are held and routed at twice the width
@@ -453,8 +455,8 @@ The partition set brackets the arrival at the pins (section Clock latency).
 The early and late edges of one pin differ by the derates of the timing
 checks (0.95 and 1.05 on cells and wires) and by the early and late slews,
 which together put the early edge at 0.878 of the late one at every corner
-on this tree (runs R7 and T29 to T48). A pin therefore keeps the bracket
-when its late edge lies in the window below, and the spread of the eight
+on this tree (runs R7 and R8, trials T29 to T60). A pin therefore keeps
+the bracket when its late edge lies in the window below, and the spread of the eight
 pins must fit inside it. The window is narrowest at FF, where the tree is
 aimed.
 

@@ -18,7 +18,8 @@ before it was filed, and rows P1 to P12 from a review of release 1.5's
 rebuilt pin tree, the routed repair on the sign-off command's extraction
 and the scripted hold ECO. That review read the change after its first
 trials (T29 to T45) and before the trials that chose the release's cells
-(T46 to T54).
+(T46 to T54). Rows W1 and W2 are two faults of release 1.5's partition,
+shown by cases at its ports and, for W1, at the top's.
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -117,7 +118,7 @@ partition's outline, RTL, layout and views stay as they were.
      - Decision area reuse. A later short block of engine 1 finished before an earlier long block of engine 0, and its next block rewrote word 48 before the first was copied.
      - moderate
      - An engine must not write decision words until the previous block's words are copied, and stalls meanwhile.
-     - RTL assertion that no decision word is overwritten before it is read, in every run, and the lengths run.
+     - Partition unit test ``hold`` at 2, 3 and 4 engines: finished blocks wait for a held readout while their engines run on, and every decision word is checked; the RTL assertion that no decision word is overwritten before it is read fires in it too. With the hold of W1 taken back it fails at every engine count (``make unit-fault``).
    * - N4
      - Stall count. ``PASS2_STALLS`` was summed over engines, while ``sts_event[1]`` carries one pulse a cycle.
      - moderate
@@ -413,3 +414,13 @@ partition's outline, RTL, layout and views stay as they were.
      - minor
      - Written: window by corner in the plan's section Clock, reset, scan and modes; the tree described anew in both.
      - Read.
+   * - W1
+     - Decision words of an engine's next block were granted in the cycle after the grant of the previous block's last word, because the hold was set from the staged word, and the first overwrote word 48 of the block that waited for its copy (blocks of one codeword, readout held).
+     - serious
+     - The soft store holds an engine's decision words from the grant of its block's last word until that block is copied (plan, section Block processing and throughput).
+     - Partition unit test ``hold`` at 2, 3 and 4 engines; ``make unit-fault`` takes the mend back and sees it fail.
+   * - W2
+     - While a block was received, ``blk_room`` showed the receiving engine's next slot, not that of the engine taking the next block, so a block started in the cycle after the last beat could meet a full engine and be ignored.
+     - moderate
+     - ``blk_room`` is for the engine after the receiving one from the start beat on, and follows every start, abort and last beat within 2 cycles (interface, section Samples in).
+     - Partition unit test ``eager`` at 2, 3 and 4 engines, which starts each block in the first cycle with ``blk_room`` high and checks it low with the next engine full; ``make unit-fault`` takes the mend back and sees it fail.

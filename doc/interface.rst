@@ -451,8 +451,11 @@ A block arrives as ``4C + 2`` beats with ``blk_valid`` high, the first with
 ``blk_start`` high, possibly with idle cycles between them. ``blk_room`` is
 high when the engine that will take the partition's next block has a free
 slot, and it falls within 2 cycles of the ``blk_start`` that fills the last
-free slot of that engine. Blocks are given to engines 0 to ``ENGINES - 1``
-in turn. ``blk_abort`` high in a cycle after a ``blk_start`` and before the
+free slot of that engine. While a block is received, ``blk_room`` is for the
+engine that takes the block after it, and it follows each ``blk_start``,
+``blk_abort`` and last beat within 2 cycles, so a block may start in the
+cycle after the previous block's last beat. Blocks are given to engines 0
+to ``ENGINES - 1`` in turn. ``blk_abort`` high in a cycle after a ``blk_start`` and before the
 block's last beat frees the slot of that block, and the block is forgotten:
 the next block goes to the same engine. ``blk_abort`` in a cycle with no
 block being received is ignored. A ``blk_start`` when the engine has no

@@ -74,7 +74,11 @@ An engine writes its 9 decision words at word 48 of its quarter. It must not
 write them again until the soft store has copied the previous block's words
 into the readout buffer, and that happens in block order. The engine stalls
 meanwhile. At the workload feed the previous words have been copied long
-before.
+before. The hold starts at the grant of the previous block's last word, not
+at its write a cycle later, because the next block's first word can already
+wait behind it. With blocks of one or two codewords the engine's output
+buffer and the store's write buffer hold all of a block's words and the next
+block's first.
 
 The sample prefetch must cover an 18-cycle burst of beat writes and the other
 engines' reads, about 24 cycles, so each engine keeps at least two words

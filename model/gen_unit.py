@@ -109,6 +109,23 @@ def engine_vectors(out, seed):
                 "constant samples and zero targets, ties in the metrics", blocks)
 
 
+def single_vectors(out, seed):
+    rng = np.random.default_rng(seed)
+    channel = Channel(sigma=0.30)
+    taps, target, _ = fit(Channel(), rng, 20000)
+    blocks_rng = np.random.default_rng(seed + 2)
+
+    # one-pass blocks in the engine vectors' fitted set, each distinct, for
+    # queues of finished blocks behind a held readout
+    blocks = []
+    for cwords in (1,) * 10 + (2,) * 2:
+        symbols = (random_symbols(blocks_rng, 16) + coded_stream(blocks_rng, cwords) +
+                   random_symbols(blocks_rng, 16))
+        blocks.append((block_beats(symbols, channel, blocks_rng), taps, target, cwords, 0))
+    engine_file(os.path.join(out, "engine_single.vec"),
+                "noisy channel, fitted taps and target, pass two off", blocks)
+
+
 def siso_lines(llrs):
     b1 = [llrs[2 * j + 1] for j in range(64)]
     b0 = [llrs[2 * j] for j in range(64)]
@@ -177,3 +194,4 @@ def main(out, seed):
     os.makedirs(out, exist_ok=True)
     engine_vectors(out, seed)
     siso_vectors(out, seed + 1)
+    single_vectors(out, seed)

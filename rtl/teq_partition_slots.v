@@ -49,7 +49,10 @@ module teq_partition_slots #(
   localparam [1:0] LAST_ENGINE = ENGINES - 1;
 
   wire [1:0] rx_engine_next = (rx_engine == LAST_ENGINE) ? 2'd0 : rx_engine + 2'd1;
-  wire [1:0] room_engine = complete ? rx_engine_next : rx_engine;
+
+  // while a block is received, room is for the engine that takes the block after it
+  wire after_current = start_accept || (receiving && !abort_accept);
+  wire [1:0] room_engine = after_current ? rx_engine_next : rx_engine;
 
   // sample write
   wire [1:0] start_slot = alloc_slot[2*rx_engine +: 2];

@@ -165,9 +165,23 @@ module teq_soft_store #(
         .pop           (write_grant[e])
       );
 
-      // decision words wait until the previous block's words are copied out
+      // Decision words wait from the grant of the previous block's last word until that block is
+      // copied out. The hold is set from the grant, because the staged flag below comes a cycle late.
       wire head_decision = (head_addr[6*e+4 +: 2] == 2'b11);
-      assign head_request[e] = head_valid[e] && !(head_decision && decision_pending[e]);
+      wire last_granted = write_grant[e] && head_blk_last[e];
+      reg  hold;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          hold <= 1'b0;
+        end else if (last_granted) begin
+          hold <= 1'b1;
+        end else if (copy_finish[e]) begin
+          hold <= 1'b0;
+        end
+      end
+
+      assign head_request[e] = head_valid[e] && !(head_decision && hold);
 
       reg       pending;
       reg [3:0] last_word;

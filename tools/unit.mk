@@ -10,9 +10,12 @@ ENGINE_VECTORS := $(sort $(wildcard tests/cases/unit/engine_*.vec))
 SISO_VECTORS := $(sort $(wildcard tests/cases/unit/siso_*.vec))
 PARTITION_TESTS := basic stream abort errors reset slow
 
+# readout hold and eager starts at each engine count of the accepted range
+PARTITION_ENGINE_TESTS := $(foreach t,hold eager,$(foreach n,2 3 4,$(t)_e$(n)))
+
 UNIT_LOGS := $(patsubst tests/cases/unit/%.vec,$(UNIT)/%.log,$(ENGINE_VECTORS) $(SISO_VECTORS)) \
   $(patsubst tests/cases/unit/%.vec,$(UNIT)/%_stalls.log,$(ENGINE_VECTORS)) \
-  $(patsubst %,$(UNIT)/partition_%.log,$(PARTITION_TESTS)) $(UNIT)/top_smoke.log
+  $(patsubst %,$(UNIT)/partition_%.log,$(PARTITION_TESTS) $(PARTITION_ENGINE_TESTS)) $(UNIT)/top_smoke.log
 
 # $(call unit_run,bench,log,plusargs)
 unit_run = mkdir -p $(UNIT) && \
@@ -62,6 +65,9 @@ $(UNIT)/siso_%.log: tests/cases/unit/siso_%.vec FORCE
 $(UNIT)/partition_%.log: FORCE
 	$(call unit_run,partition,$@,+test=$*)
 
+$(foreach t,$(PARTITION_ENGINE_TESTS),$(eval $(UNIT)/partition_$(t).log: FORCE ; \
+  $$(call unit_run,partition,$$@,+test=$(firstword $(subst _e, ,$(t))) -G ENGINES=$(lastword $(subst _e, ,$(t))))))
+
 $(UNIT)/top_smoke.log: FORCE
 	$(call unit_run,top_smoke,$@,)
 
@@ -76,5 +82,30 @@ unit-fault: tests/faults/unit_expected_word.awk tests/cases/unit/siso_clean.vec
 	@! { $(call unit_passed,$(UNIT)/fault/siso_clean.log,siso_tb: PASS); }
 	@grep -q 'codeword 0 word 0: got' $(UNIT)/fault/siso_clean.log
 	@echo "unit-fault: the changed word fails the decoder lane bench, as it must"
+	$(MAKE) -s unit-rtl-fault FAULT_PATCH=soft_store_hold_staged FAULT_TEST=hold
+	$(MAKE) -s unit-rtl-fault FAULT_PATCH=slots_room_receiving FAULT_TEST=eager
+
+# A copy of the RTL with one mend taken back must fail the partition test
+# that covers it, at every engine count.
+FAULT_PATCH ?=
+FAULT_TEST ?=
+
+.PHONY: unit-rtl-fault
+
+unit-rtl-fault: tests/faults/$(FAULT_PATCH).patch tb/unit/partition_tb.f
+	rm -rf $(UNIT)/$(FAULT_PATCH) && mkdir -p $(UNIT)/$(FAULT_PATCH)
+	cp -r rtl $(UNIT)/$(FAULT_PATCH)/rtl
+	patch -s -p1 -d $(UNIT)/$(FAULT_PATCH) < tests/faults/$(FAULT_PATCH).patch
+	sed 's|^rtl/|$(UNIT)/$(FAULT_PATCH)/rtl/|' tb/unit/partition_tb.f > $(UNIT)/$(FAULT_PATCH)/partition_tb.f
+	@for n in 2 3 4; do \
+	  log=$(UNIT)/$(FAULT_PATCH)/$(FAULT_TEST)_e$$n.log; \
+	  { timeout $(UNIT_TIMEOUT) poppy sim -f $(UNIT)/$(FAULT_PATCH)/partition_tb.f --top partition_tb --seed 1 \
+	    --threads $(UNIT_THREADS) +test=$(FAULT_TEST) -G ENGINES=$$n > $$log 2>&1; echo "exit $$?" >> $$log; }; \
+	  if grep -q '^exit 0$$' $$log && grep -q 'BENCH PASS' $$log; then \
+	    echo "unit-rtl-fault: $(FAULT_PATCH) passes $(FAULT_TEST) at $$n engines"; exit 1; \
+	  fi; \
+	  grep -q 'BENCH FAIL' $$log || { echo "unit-rtl-fault: $(FAULT_TEST) at $$n engines did not run to its end"; exit 1; }; \
+	  echo "unit-rtl-fault: $(FAULT_PATCH) fails $(FAULT_TEST) at $$n engines: $$(grep -m1 'ERROR' $$log | cut -c1-120)"; \
+	done
 
 .DEFAULT_GOAL := $(UNIT_DEFAULT_GOAL)

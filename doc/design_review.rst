@@ -19,7 +19,9 @@ rebuilt pin tree, the routed repair on the sign-off command's extraction
 and the scripted hold ECO. That review read the change after its first
 trials (T29 to T45) and before the trials that chose the release's cells
 (T46 to T54). Rows W1 and W2 are two faults of release 1.5's partition,
-shown by cases at its ports and, for W1, at the top's.
+shown by cases at its ports and, for W1, at the top's. Row W3 is a fault of
+the same kind in the top's collector, found by a search of the RTL for
+flags that hold a request but are set a cycle or more after its grant.
 
 The fix of S1 is the one change to the RTL after freeze, and S1 is its
 reason. It touches only the top's status unit and its wiring, so the
@@ -424,3 +426,8 @@ partition's outline, RTL, layout and views stay as they were.
      - moderate
      - ``blk_room`` is for the engine after the receiving one from the start beat on, and follows every start, abort and last beat within 2 cycles (interface, section Samples in).
      - Partition unit test ``eager`` at 2, 3 and 4 engines, which starts each block in the first cycle with ``blk_room`` high and checks it low with the next engine full; ``make unit-fault`` takes the mend back and sees it fail.
+   * - W3
+     - The collector reads each partition's ``dcs_ready`` through the spine's registers and did not discount it after a take, so it could take the same partition again 5 cycles later while its copy was still high. With a one-codeword block right behind the partition's previous one in the order queue (seven frame starts with no net beats between them), the second take met ``dcs_ready`` low, the partition counted a protocol error and the decision link stalled.
+     - serious
+     - The collector does not read the ready copy of the partition it last took from for 6 cycles after the take; takes are at least 5 cycles apart, so only the last take matters (plan, section Units).
+     - Top unit test (``top_smoke``) with seven empty frame starts between one-codeword blocks of one partition; ``make unit-fault`` takes the mend back and sees it fail.

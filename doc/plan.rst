@@ -315,7 +315,10 @@ LMS adapter        top       Sign-sign LMS on the 15 taps and their broadcast.
 collector          top       Takes decision bursts in block order, asking for
                              block ``b + 1`` while block ``b`` streams, trims
                              the overlap, inserts erased blocks and status
-                             replies, drives the decision link.
+                             replies, drives the decision link. It reads a
+                             partition's ``dcs_ready`` again only 7 cycles
+                             after taking from it, once the take's effect
+                             has come back through the spine.
 spine column       top       Port registers for two partitions, at their pins,
                              and the repeater stages of the spine buses.
 sample store       partition The 256x128 sample SRAM, beat writes (never

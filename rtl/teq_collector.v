@@ -162,7 +162,14 @@ module teq_collector (
   wire fits = {1'b0, fifo_count} + {1'b0, inflight} + {2'd0, head_words} <= DEPTH;
   wire can_fetch = head_valid && desc_count != 3'd4;
   wire fetch_erased = can_fetch && head_run_left;
-  wire fetch_take = can_fetch && !head_run_left && head_block && ready[head_part] && fits && spacing == 4'd0;
+  // a take reaches columns 0 and 1 in three cycles and their dcs_ready comes back in three more,
+  // so the ready copy of the partition last taken is stale for six cycles. Takes are at least
+  // five cycles apart, so no earlier take can still be on its way.
+  reg  [2:0] settle;
+  reg  [2:0] settle_part;
+  wire       settled = settle == 3'd0 || settle_part != head_part;
+
+  wire fetch_take = can_fetch && !head_run_left && head_block && ready[head_part] && settled && fits && spacing == 4'd0;
   wire fetch = fetch_erased || fetch_take;
   wire run_ends = fetch_erased && run_taken + 6'd1 == head_run_count;
   assign pop = fetch_take || (run_ends && !head_block);
@@ -180,6 +187,7 @@ module teq_collector (
       run_taken <= 6'd0;
       inflight <= 5'd0;
       spacing <= 4'd0;
+      settle <= 3'd0;
       dcs_take <= 8'd0;
       desc_count <= 3'd0;
       desc_write <= 2'd0;
@@ -200,6 +208,7 @@ module teq_collector (
         run_taken <= run_taken + 6'd1;
       inflight <= inflight + (fetch_take ? {1'b0, head_words} : 5'd0) - {4'd0, word_valid};
       spacing <= fetch_take ? head_words + 4'd1 : (spacing != 4'd0) ? spacing - 4'd1 : 4'd0;
+      settle <= fetch_take ? 3'd6 : (settle != 3'd0) ? settle - 3'd1 : 3'd0;
       for (k = 0; k < 8; k = k + 1)
         dcs_take[k] <= fetch_take && head_part == k;
       desc_count <= desc_count + {2'd0, fetch} - {2'd0, desc_pop};
@@ -208,6 +217,11 @@ module teq_collector (
       if (desc_pop)
         desc_read <= desc_read + 2'd1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (fetch_take)
+      settle_part <= head_part;
   end
 
   always @(posedge clk) begin

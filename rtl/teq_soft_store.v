@@ -165,7 +165,7 @@ module teq_soft_store #(
         .pop           (write_grant[e])
       );
 
-      // Decision words wait from the grant of the previous block's last word until that block is
+      // decision words wait from the grant of the previous block's last word until that block is
       // copied out. The hold is set from the grant, because the staged flag below comes a cycle late.
       wire head_decision = (head_addr[6*e+4 +: 2] == 2'b11);
       wire last_granted = write_grant[e] && head_blk_last[e];

@@ -84,13 +84,14 @@ unit-fault: tests/faults/unit_expected_word.awk tests/cases/unit/siso_clean.vec
 	@echo "unit-fault: the changed word fails the decoder lane bench, as it must"
 	$(MAKE) -s unit-rtl-fault FAULT_PATCH=soft_store_hold_staged FAULT_TEST=hold
 	$(MAKE) -s unit-rtl-fault FAULT_PATCH=slots_room_receiving FAULT_TEST=eager
+	$(MAKE) -s unit-top-fault FAULT_PATCH=collector_ready_stale
 
 # A copy of the RTL with one mend taken back must fail the partition test
 # that covers it, at every engine count.
 FAULT_PATCH ?=
 FAULT_TEST ?=
 
-.PHONY: unit-rtl-fault
+.PHONY: unit-rtl-fault unit-top-fault
 
 unit-rtl-fault: tests/faults/$(FAULT_PATCH).patch tb/unit/partition_tb.f
 	rm -rf $(UNIT)/$(FAULT_PATCH) && mkdir -p $(UNIT)/$(FAULT_PATCH)
@@ -107,5 +108,17 @@ unit-rtl-fault: tests/faults/$(FAULT_PATCH).patch tb/unit/partition_tb.f
 	  grep -q 'BENCH FAIL' $$log || { echo "unit-rtl-fault: $(FAULT_TEST) at $$n engines did not run to its end"; exit 1; }; \
 	  echo "unit-rtl-fault: $(FAULT_PATCH) fails $(FAULT_TEST) at $$n engines: $$(grep -m1 'ERROR' $$log | cut -c1-120)"; \
 	done
+
+# the top's bench on a copy with the collector's mend taken back
+unit-top-fault: tests/faults/$(FAULT_PATCH).patch tb/unit/top_smoke_tb.f
+	rm -rf $(UNIT)/$(FAULT_PATCH) && mkdir -p $(UNIT)/$(FAULT_PATCH)
+	cp -r rtl $(UNIT)/$(FAULT_PATCH)/rtl
+	patch -s -p1 -d $(UNIT)/$(FAULT_PATCH) < tests/faults/$(FAULT_PATCH).patch
+	sed 's|^rtl/|$(UNIT)/$(FAULT_PATCH)/rtl/|' tb/unit/top_smoke_tb.f > $(UNIT)/$(FAULT_PATCH)/top_smoke_tb.f
+	{ timeout $(UNIT_TIMEOUT) poppy sim -f $(UNIT)/$(FAULT_PATCH)/top_smoke_tb.f --top top_smoke_tb --seed 1 \
+	  --threads $(UNIT_THREADS) > $(UNIT)/$(FAULT_PATCH)/top_smoke.log 2>&1; echo "exit $$?" >> $(UNIT)/$(FAULT_PATCH)/top_smoke.log; }
+	@! { $(call unit_passed,$(UNIT)/$(FAULT_PATCH)/top_smoke.log,top_smoke_tb: PASS); }
+	@grep -q 'take while not ready' $(UNIT)/$(FAULT_PATCH)/top_smoke.log
+	@echo "unit-top-fault: $(FAULT_PATCH) fails the top bench: $$(grep -m1 'take while not ready' $(UNIT)/$(FAULT_PATCH)/top_smoke.log | cut -c1-120)"
 
 .DEFAULT_GOAL := $(UNIT_DEFAULT_GOAL)

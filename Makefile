@@ -232,7 +232,7 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp
 
 # the last hold misses of the routed top in its own extraction, by ECO
 HOLD_ECO_MARGIN ?= 1
-$(eval $(call stamp,$(TOP)/9_eco.stamp,$(TOP)/9_route.odb flow/hold_eco.tcl flow/signoff_rc.tcl flow/extract_rc.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV) $(HOLD_ECO_MARGIN)))
+$(eval $(call stamp,$(TOP)/9_eco.stamp,$(TOP)/9_route.odb flow/hold_eco.tcl flow/signoff_rc.tcl flow/signoff_hold.tcl flow/hold_ends.tcl flow/extract_rc.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV) $(HOLD_ECO_MARGIN)))
 $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
 	$(TOP_ROUTE_ENV) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ \
 	  $(call layout,flow/hold_eco.tcl,$(TOP)/9_eco.log)

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/signoff_rc.tcl
+source [file dirname [info script]]/signoff_hold.tcl
 source $::env(TOP_HOOKS)
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
@@ -28,8 +29,13 @@ foreach corner $corners {
     }
   }
 }
+dict for {name figure} [signoff_hold_ends $corners $::env(HOLD_ECO_MARGIN)] {
+  if {![dict exists $ends $name]} {
+    dict set ends $name $figure
+  }
+}
 set file [open $::env(REPORTS)/hold_eco_ends.txt w]
-puts $file "# ends below $::env(HOLD_ECO_MARGIN) ps of hold slack after routing: pin, corner, slack in ps"
+puts $file "# ends below $::env(HOLD_ECO_MARGIN) ps of hold slack after routing: pin, corner or corner and mode, slack in ps"
 set count 0
 dict for {name figure} $ends {
   puts $file "$name $figure"
@@ -52,6 +58,11 @@ if {$count > 0} {
   foreach corner $corners {
     set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -group_path_count 1 -corner $corner] 0] slack]]
     puts [format "hold ECO: worst hold after the ECO at %s %.1f ps" $corner $worst]
+  }
+  set left [signoff_hold_ends $corners 0]
+  puts "hold ECO: [dict size $left] ends below 0 ps after the ECO, each corner and mode alone"
+  dict for {name figure} $left {
+    puts "hold ECO: left $name $figure"
   }
 }
 check_routes $::env(REPORTS)

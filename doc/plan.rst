@@ -560,7 +560,12 @@ and on global routes pads, on its own, ends that miss hold by far on
 estimates, chiefly the first flop behind each chip ``scan_in``. An ECO on
 the routed top gives one hold buffer to each end that the run's own
 extraction still times below 1 ps, at SS or FF, and lists them
-(``flow/hold_eco.tcl``).
+(``flow/hold_eco.tcl``). The chip ports' delays count from the register
+nearest the mean clock arrival, and a session with both corners loaded
+picks the register nearest at both together, where sign-off, one corner a
+session, picks the nearest at each. The ECO therefore also times the
+routed top once for each corner and mode alone, on the same extraction,
+and pads the ends that those sessions find below 1 ps.
 
 Each partition's ``scan_out`` reaches the first register of the next run of
 the chain through a hold buffer (``HB3xp67``, about 25 ps at FF). The set

@@ -10,8 +10,10 @@ ENGINE_VECTORS := $(sort $(wildcard tests/cases/unit/engine_*.vec))
 SISO_VECTORS := $(sort $(wildcard tests/cases/unit/siso_*.vec))
 PARTITION_TESTS := basic stream abort errors reset slow
 
-# readout hold and eager starts at each engine count of the accepted range
-PARTITION_ENGINE_TESTS := $(foreach t,hold eager,$(foreach n,2 3 4,$(t)_e$(n)))
+# readout hold and eager starts at each engine count of the accepted range,
+# and the other tests at the counts above the default
+PARTITION_ENGINE_TESTS := $(foreach t,hold eager,$(foreach n,2 3 4,$(t)_e$(n))) \
+  $(foreach t,$(PARTITION_TESTS),$(foreach n,3 4,$(t)_e$(n)))
 
 UNIT_LOGS := $(patsubst tests/cases/unit/%.vec,$(UNIT)/%.log,$(ENGINE_VECTORS) $(SISO_VECTORS)) \
   $(patsubst tests/cases/unit/%.vec,$(UNIT)/%_stalls.log,$(ENGINE_VECTORS)) \

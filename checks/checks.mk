@@ -53,7 +53,7 @@ FLAT_OUT ?= build/flat
 flat-timing:
 	@mkdir -p $(FLAT_OUT); status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=constraints/zigzag_teq.sdc \
+	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=constraints/zigzag_teq.sdc TOP_HOOKS=$(TOP_HOOKS) \
 	    $(call layout,checks/flat_timing.tcl,$(FLAT_OUT)/$$mode.$$corner.log) || status=1; \
 	  grep -E '^(flat|port|pass|FAIL) ' $(FLAT_OUT)/$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no figures"; status=1; }; \
 	done; done; exit $$status
@@ -72,7 +72,7 @@ port-budget:
 	@mkdir -p $(FLAT_OUT); status=0; \
 	for mode in $(PORT_BUDGET_MODES); do for corner in $(PORT_BUDGET_CORNERS); do \
 	  log=$(FLAT_OUT)/budget.$$mode.$$corner.log; \
-	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=$(PORT_BUDGET_SDC) \
+	  CORNER=$$corner MODE=$$mode PART_DIR=$(FLAT_PART) TOP_DIR=$(FLAT_TOP) TOP_SDC=$(PORT_BUDGET_SDC) TOP_HOOKS=$(TOP_HOOKS) \
 	    INSTANCES="$(PORT_BUDGET_INSTANCES)" $(call layout,checks/port_budget.tcl,$$log); code=$$?; \
 	  grep -E '^(clock|tap|share|untimed|pass|FAIL) ' $$log; \
 	  if [ $$code -ne 0 ] || ! grep -q "^pass port budget $$mode $$corner$$" $$log; then \

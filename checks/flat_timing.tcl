@@ -42,6 +42,12 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# the sign-off timer takes the inputs of a gate that one net drives one by one
+if {[info exists ::env(TOP_HOOKS)]} {
+  source $::env(TOP_HOOKS)
+  time_inputs_apart
+}
+
 proc worst {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $paths] == 0} {

@@ -63,6 +63,12 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# the sign-off timer takes the inputs of a gate that one net drives one by one
+if {[info exists ::env(TOP_HOOKS)]} {
+  source $::env(TOP_HOOKS)
+  time_inputs_apart
+}
+
 # The partition constraints carry the same uncertainty as the top, and an
 # output check there subtracts it once more, so it is added back below.
 set period [get_property [get_clocks clk] period]

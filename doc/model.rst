@@ -361,7 +361,10 @@ own clock in the two runs of R4, and after 20.76 s in one run of the present
 cases) the mutant was set aside and the partition caught 27 of 30. Where the
 solver stopped after 7 to 9 s without a result (two earlier runs, and the
 other run of the present cases) the mutant counted as a survivor and the
-partition caught 26 of 30.
+partition caught 26 of 30. On release 1.6's RTL (R9) the top's draw left
+the same eight survivors (26 of 30, 16 of 20), and the partition's the same
+five and the lost reset of ``reading``, which counted as a survivor there
+(27 of 30, 17 of 20, one other mutant set aside).
 
 Bit error rate
 --------------

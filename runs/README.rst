@@ -390,6 +390,33 @@ repaired.
      -
      -
      - every instance and the top positive, both modes, SS and FF; port budget misses the FF late edge by 2.2 ps
+   * - R9 partition
+     - 6539116
+     - release 1.6: GDS, whole sign-off run: SIGNOFF PASS
+     - +35.3
+     - 0
+     - +11.7 (FF)
+     - 0 at global route
+     - 0
+     - 7,398.3 um2 cells, mended RTL
+   * - R9 top
+     - 6539116
+     - release 1.6: GDS, whole sign-off run: SIGNOFF PASS
+     - +28.0
+     - 0
+     - +1.0 (FF)
+     - 1 / 5 tracks, all with free tracks
+     - 0
+     - 9,155.6 um2 cells, 2,753 hold buffers (21 by ECO); skew 107.7 ps at SS
+   * - R9 flat
+     - 6539116, checks a900594
+     - flat timing of both levels, port budget, clock bounds
+     - +25.2
+     - 0
+     - +3.1 (FF)
+     -
+     -
+     - every instance and the top positive, both modes, SS and FF; port budget misses ``scan_out``'s share at ``u_part3`` (23.8%) and the left half's early edges by up to 1.6 ps
 
 Records
 -------
@@ -404,6 +431,6 @@ Records
 - Partition clock pins and budget views (C1 to C8)
 - Hand-off SDC
 - ECO of the read and clear command (E1 to E4)
-- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5), 1.3 (R6), 1.4 (R7) and 1.5 (R8),
+- Releases 1.0 (R3), 1.1 (R4), 1.2 (R5), 1.3 (R6), 1.4 (R7), 1.5 (R8) and 1.6 (R9),
   release 1.4's clock plan (T0 to T28), release 1.5's pin tree and scan
   outputs (T29 to T60) and the correlation with sign-off

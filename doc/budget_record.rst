@@ -834,3 +834,69 @@ and the right half's late edges at FF come up to 2.2 ps past the bracket
 kept is missed (``make budget-kept``), and the pins lie within the clock
 bounds of release 1.4 (``make clock-bounds``). The one miss stays listed in
 ``signoff/pending`` (``port_budget``).
+
+Release 1.6 (run R9)
+--------------------
+
+Run R9 is release 1.6's ``make signoff`` from a clean clone of commit
+6539116. Both levels are rebuilt from the mended RTL with release 1.5's
+flow, pin tree and constraint set, and the top's hold ECO also times each
+corner and mode alone. Flat timing in slack in picoseconds, from R9's
+sign-off outputs with the checks of commit a900594, which time each gate
+input alone (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - func SS setup / hold
+     - func FF setup / hold
+     - shift SS setup / hold
+     - shift FF setup / hold
+   * - ``u_part0``
+     - 75.7 / 69.4
+     - 198.7 / 29.8
+     - 4631.7 / 69.4
+     - 4754.7 / 29.8
+   * - ``u_part1``
+     - 41.0 / 66.6
+     - 182.5 / 33.8
+     - 4597.0 / 66.6
+     - 4738.5 / 33.8
+   * - ``u_part2``
+     - 52.2 / 62.3
+     - 191.4 / 25.5
+     - 4608.2 / 62.3
+     - 4747.4 / 25.5
+   * - ``u_part3``
+     - 25.2 / 63.8
+     - 174.3 / 24.8
+     - 4581.2 / 63.8
+     - 4730.3 / 24.8
+   * - ``u_part4``
+     - 66.5 / 74.1
+     - 210.2 / 30.8
+     - 4622.5 / 74.1
+     - 4766.2 / 30.8
+   * - ``u_part5``
+     - 40.2 / 78.6
+     - 193.1 / 33.6
+     - 4596.2 / 78.6
+     - 4749.1 / 33.6
+   * - ``u_part6``
+     - 110.5 / 85.8
+     - 230.9 / 33.1
+     - 4666.5 / 85.8
+     - 4786.9 / 33.1
+   * - ``u_part7``
+     - 74.6 / 87.4
+     - 170.7 / 35.0
+     - 3719.4 / 87.4
+     - 3815.5 / 35.0
+
+The whole run reads +25.2 / +3.7 ps at SS and +170.7 / +3.1 ps at FF in
+func. The port budget check keeps every share and least delay of the set
+but ``scan_out``'s setup share at ``u_part3`` (23.8% against 23.5% at SS),
+and the clk pins keep every late edge but fall before the early edges by
+up to 1.6 ps (``runs/excerpts/port_budget_check_r9.txt``; pending
+``port_budget``).

@@ -10,6 +10,19 @@ end. Ports, frames and registers are given in the Zigzag-TEQ interface
 document. Every figure below names the run that produced it, and runs R2
 to R6 are described in the run table (Runs).
 
+Release 1.6 (run R9) rebuilds both levels from the mended RTL (design
+review, rows W1 to W3) with release 1.5's flow, pin tree and constraint
+set, so the partition's GDS, netlist, LEF and Liberty views are new; its
+outline, pins and set are unchanged. R9's views are listed in
+``runs/handoff_manifest_r9.txt``, written by ``make handoff`` inside ``make
+signoff`` on the clean clone of 6539116 just after the sign-off record had
+rewritten ``runs/signoff.csv``, hence its note of uncommitted changes;
+``make release``, which commits the record first, was not run. The
+read-back of R9's views passed but for ``rst_n`` in the partition's plain
+SDC (pending ``handoff_sdc``), and R9's clock and port figures are in the
+Budget record. The sections below describe release 1.5 (run R8), which
+holds for R9 wherever no R9 figure is given.
+
 Release 1.5 (run R8) is described here. It holds release 1.3's read and
 clear command in the top's status unit (Zigzag-TEQ interface, section "Read
 and clear"), folded into the sources, and rebuilds the top from them under

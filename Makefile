@@ -237,9 +237,20 @@ $(TOP)/9_eco.odb: $(TOP)/9_eco.stamp
 	$(TOP_ROUTE_ENV) HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) DB_IN=$(TOP)/9_route.odb DB_OUT=$@ \
 	  $(call layout,flow/hold_eco.tcl,$(TOP)/9_eco.log)
 
-$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_eco.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
+# the smaller hold cell on the scan links whose setup share binds, named
+# from the port budget check of run R9 (Zigzag-TEQ run record, section
+# Release 1.6 (R9))
+SCAN_TRIM_PARTS ?= u_part3
+SCAN_TRIM_CELL ?= HB1xp67_ASAP7_75t_L
+SCAN_TRIM_SETTINGS = SCAN_TRIM_PARTS='$(SCAN_TRIM_PARTS)' SCAN_TRIM_CELL=$(SCAN_TRIM_CELL)
+$(eval $(call stamp,$(TOP)/9_trim.stamp,$(TOP)/9_eco.odb flow/scan_trim.tcl flow/signoff_rc.tcl flow/signoff_hold.tcl flow/hold_ends.tcl flow/extract_rc.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV) $(SCAN_TRIM_SETTINGS)))
+$(TOP)/9_trim.odb: $(TOP)/9_trim.stamp
+	$(TOP_ROUTE_ENV) $(SCAN_TRIM_SETTINGS) DB_IN=$(TOP)/9_eco.odb DB_OUT=$@ \
+	  $(call layout,flow/scan_trim.tcl,$(TOP)/9_trim.log)
+
+$(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/9_trim.odb flow/final.tcl $(TOP_ROUTE_COMMON),$(TOP_ROUTE_ENV)))
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/9_eco.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(TOP)/final.log)
+	$(TOP_ROUTE_ENV) DB_IN=$(TOP)/9_trim.odb DB_OUT=$@ $(call layout,flow/final.tcl,$(TOP)/final.log)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
 
 TOP_LEFS := $(PLATFORM_LEFS) $(PART)/teq_partition.lef

@@ -419,7 +419,7 @@ repaired.
      - every instance and the top positive, both modes, SS and FF; port budget misses ``scan_out``'s share at ``u_part3`` (23.8%) and the left half's early edges by up to 1.6 ps
    * - T63 top
      - c11a8fe (stage), on R9
-     - R9 after the hold ECO with ``u_part3``'s scan links as ``HB1xp67``: final stage, sign-off placement, grid, slack and macros checks
+     - R9 after the hold ECO with ``u_part3``'s scan links as ``HB1xp67``: final stage, sign-off placement, grid, slack, macros and routing checks
      - passed
      -
      - passed

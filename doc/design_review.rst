@@ -169,7 +169,7 @@ partition's outline, RTL, layout and views stay as they were.
    * - N13
      - Requests that meet. A read right after a counted event, and a first beat as a slot is freed, had no stated outcome.
      - minor
-     - The order is free in both cases, as the interface document's table states.
+     - The interface document's table states both: a read includes an event two or more cycles before it and none after it, with the order free one cycle before, and a first beat as a slot is freed is accepted or dropped.
      - None needed: both outcomes are legal.
    * - N14
      - Cut block. A reset while a block is sent cuts its beats, against the beat-count rule.

@@ -133,6 +133,7 @@ its Gray label ``{b1, b0}`` (plan, "Symbol mapping"). The beats of one block
 may be separated by idle cycles. A status reply is never placed inside the
 beats of a block: a reply that becomes ready while a block is being sent waits
 for that block's last beat, and goes out before the next block's first beat.
+A reply becomes ready 7 cycles after the configuration beat of its read.
 Replies leave in the order of their reads.
 
 Configuration packets
@@ -157,8 +158,10 @@ with value 0 and counts in ``CFG_ERRORS``.
 
 A status reply is one beat with ``dec_type`` 1 and ``dec_data`` equal to
 ``{10'b0, address[5:0], value[15:0]}``. Up to eight reads may be waiting for
-their replies. A read that finds eight waiting is not answered and counts in
-``CFG_ERRORS``.
+their replies. A read in cycle t finds waiting every earlier answered read
+whose reply is not on the decision link by cycle t + 1. A read that finds
+eight waiting is not answered and counts in ``CFG_ERRORS``. A packet counts
+once in ``CFG_ERRORS``, however many of these rules it breaks.
 
 Read and clear
 ~~~~~~~~~~~~~~
@@ -238,7 +241,7 @@ marked "yes" in the column "Clear" (section "Read and clear").
      - ``BLK_DELIVERED``
      - 0
      - yes
-     - blocks sent with decisions
+     - blocks sent with decisions; a read includes each block whose first beat is on the decision link by the cycle after the read
    * - 0x31
      - ``BLK_DROPPED``
      - 0
@@ -444,6 +447,9 @@ Port               Dir   Width Use
 ``sts_turnaround`` out   5     worst turnaround seen by this partition
 ================== ===== ===== ====================================================
 
+After reset the partition takes a configuration write in cycle 0, the cycle of
+the first edge that samples ``rst_n`` high, and ``blk_room`` rises in cycle 1.
+
 Samples in
 ~~~~~~~~~~
 
@@ -455,12 +461,13 @@ free slot of that engine. While a block is received, ``blk_room`` is for the
 engine that takes the block after it, and it follows each ``blk_start``,
 ``blk_abort`` and last beat within 2 cycles, so a block may start in the
 cycle after the previous block's last beat. Blocks are given to engines 0
-to ``ENGINES - 1`` in turn. ``blk_abort`` high in a cycle after a ``blk_start`` and before the
-block's last beat frees the slot of that block, and the block is forgotten:
-the next block goes to the same engine. ``blk_abort`` in a cycle with no
-block being received is ignored. A ``blk_start`` when the engine has no
-free slot is a protocol error: the block is ignored and ``sts_event[3]``
-pulses.
+to ``ENGINES - 1`` in turn. ``blk_abort`` high in a cycle after a
+``blk_start`` and before the block's last beat frees the slot of that block,
+and the block is forgotten: the next block goes to the same engine.
+``blk_abort`` in a cycle with no block being received is ignored.
+``blk_abort`` is never high in a cycle with ``blk_valid``. A ``blk_start``
+when the engine has no free slot is a protocol error: the block is ignored,
+takes no engine turn, and ``sts_event[3]`` pulses.
 
 Configuration in
 ~~~~~~~~~~~~~~~~
@@ -510,7 +517,8 @@ Error reports
 ~~~~~~~~~~~~~
 
 ``lms_valid`` rises with a report in ``lms_data`` and both stay unchanged
-until ``lms_ack`` is seen. ``lms_valid`` is then low for at least one cycle.
+until ``lms_ack`` is seen. ``lms_valid`` falls in the second cycle after
+``lms_ack`` and is then low for at least one cycle.
 Reports that arise while one is waiting are discarded.
 
 Status events
@@ -519,7 +527,8 @@ Status events
 =============== ===============================================================
 ``sts_event``   Pulse
 =============== ===============================================================
-bit 0           a block's decisions entered the readout buffer
+bit 0           a block's decisions entered the readout buffer, no later than
+                the cycle in which ``dcs_ready`` rises for the block
 bit 1           an engine spent the cycle in pass two waiting for priors
                 (one pulse a cycle however many engines wait)
 bit 2           an engine spent the cycle waiting for samples in a pass
@@ -557,8 +566,10 @@ Requests that meet
      - the lower engine's codeword is queued first
    * - two partitions requesting the decoder at once
      - round robin among partitions
-   * - a status read in the cycle after an event that it counts
-     - the order is free
+   * - a status read and an event of the sample link that it counts
+     - the read includes an event two or more cycles before it and none after it; one cycle before, the order is free
+   * - a write and a later read of the same register
+     - the read returns the written value, or for ``TAPk`` a later adapter update
    * - a read and clear and an event of its counter that is added at the edge of the clear
      - the event counts after the clear, in the next reply
    * - a read and clear and an event of its counter in the cycles around the clear

@@ -6,10 +6,9 @@ link and returns hard PAM4 decisions, block by block and in block order, on
 the decision link. Configuration packets and status reads travel in band on
 the same two links. This document gives what can be seen at the ports and
 registers of the top level ``zigzag_teq`` and of the hardened partition
-``teq_partition``, as of release 1.3, which adds the read and clear command
-to release 1.2. The arithmetic of every unit is defined in the plan
-(Zigzag-TEQ plan, sections "Prefilter", "Trellis engine" and "Inner
-decoder").
+``teq_partition``, as of release 1.6. The arithmetic of every unit is
+defined in the plan (Zigzag-TEQ plan, sections "Prefilter", "Trellis engine"
+and "Inner decoder").
 
 All ports are synchronous to the rising edge of ``clk``. "Cycle t" means the
 clock period that ends with rising edge t, and a signal "in cycle t" is the
